@@ -1,0 +1,101 @@
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build/flow
+NUM_CORES ?= 4
+
+# ORFS SYNTHESIS
+ORFS_WORK = $(abspath $(BUILD))/orfs
+ORFS_RESULTS = $(ORFS_WORK)/results/asap7/ulladulla/base
+ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/ulladulla/base
+ORFS_VARS = $(ORFS_WORK)/objects/asap7/ulladulla/base/vars.tcl
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	WORK_HOME=$(ORFS_WORK) NUM_CORES=$(NUM_CORES)
+
+RTL_FILES ?= rtl/ulladulla_pkg.sv $(filter-out rtl/ulladulla_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+# OWN STAGES
+OPENROAD = FLOW_BUILD=$(BUILD) FLOW_VARS=$(ORFS_VARS) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
+STAGE_SCRIPTS = flow/setup.tcl $(CONSTRAINTS)
+
+.PHONY: synth synth-modules floorplan macros pins pdn scan place ci-flow check-floorplan check-cases clean
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/floorplan.odb
+macros: $(BUILD)/macros.odb
+pins: $(BUILD)/pins.odb
+pdn: $(BUILD)/pdn.odb
+scan: $(BUILD)/scan.odb
+place: $(BUILD)/placed.odb
+
+$(ORFS_VARS): flow/config.mk
+	$(ORFS) vars
+
+$(BUILD)/synth.v: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	FLOW_BUILD=$(BUILD) FLOW_REPORTS=$(ORFS_REPORTS) python3 flow/synth_summary.py | tee $(BUILD)/logs/synth_summary.log
+
+# Cell counts by module, from a second synthesis that keeps every module. The
+# flow itself uses the flat netlist.
+synth-modules: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
+	$(ORFS) FLOW_VARIANT=modules SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys 2>&1 \
+	  | tee $(BUILD)/logs/synth_modules.log
+	grep -E "^=== |cells$$" $(ORFS_WORK)/reports/asap7/ulladulla/modules/synth_stat.txt | tee $(BUILD)/logs/synth_modules_summary.log
+
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(ORFS_VARS) flow/floorplan.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
+
+$(BUILD)/macros.odb: $(BUILD)/floorplan.odb flow/macros.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(BUILD)/logs/macros.log
+
+$(BUILD)/pins.odb: $(BUILD)/macros.odb flow/pins.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/pins.log
+
+$(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(BUILD)/logs/pdn.log
+
+$(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_replace.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(BUILD)/logs/scan.log
+
+$(BUILD)/placed.odb: $(BUILD)/scan.odb flow/place.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(BUILD)/logs:
+	mkdir -p $@
+
+# CHECKS
+CHECK = FLOW_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/placed.odb
+	CHECK_DB=$< $(CHECK) 2>&1 | tee $(BUILD)/logs/check_floorplan.log
+
+# Each case damages a copy of the placed design. Either a flow check in the case
+# itself or the floorplan check on its database must fail with the line the case
+# expects.
+check-cases: $(BUILD)/placed.odb
+	mkdir -p $(BUILD)/cases
+	for case in tests/cases/*.tcl; do \
+	  name=$$(basename $$case .tcl); \
+	  log=$(BUILD)/logs/case_$$name.log; \
+	  output=$(BUILD)/cases/$$name.odb; \
+	  expected=$$(sed -n 's/^# expect: //p' $$case); \
+	  rm -f $$output; \
+	  if CASE_INPUT=$< CASE_OUTPUT=$$output $(OPENROAD) $$case > $$log 2>&1; then \
+	    if [ ! -f $$output ]; then echo "$$name: the flow check passed a bad design"; exit 1; fi; \
+	    if CHECK_DB=$$output $(CHECK) >> $$log 2>&1; then \
+	      echo "$$name: the floorplan check passed a bad floorplan"; exit 1; \
+	    fi; \
+	  fi; \
+	  grep -qF -- "$$expected" $$log || { echo "$$name: failed without '$$expected', see $$log"; exit 1; }; \
+	  echo "$$name: rejected as expected ($$expected)"; \
+	done
+
+ci-flow: place check-floorplan check-cases
+
+clean:
+	rm -rf $(BUILD)

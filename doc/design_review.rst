@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+Before design work started, the plan was reviewed by reviewers who had no
+part in it and read only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show, each with its
+failing case. The R2 rows come from a second review of the revised plan. Every
+fix below is part of the specification. A test or run marked planned has not
+been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covering test or run
+   * - DR1
+     - Two MACs accepted at edges 0 and 4 with different b. The one digit
+       register was reloaded at edge 5 while limbs 2 and 3 of the first MAC
+       were still in Booth stage 1, so they were multiplied by the second b.
+     - high
+     - Every per-instruction value travels with its instruction. A second
+       digit register beside the array is loaded at edge 3.
+     - ``+test=dependent``, ``+test=random`` and ``+test=workload`` with a new
+       b on every instruction, planned
+   * - DR2
+     - b = 3 and a limb of 1 give Booth rows -1 and 4, whose vectors
+       ``2^128 - 1`` and 4 sum to ``2^128 + 3``. Held modulo ``2^128``, the
+       next limb gained a false carry (also A = 1 with ``b = 2^64 - 1``).
+     - high
+     - The array emits the exact product in a 130-bit frame, and the
+       sign-extension constant is cancelled in the accumulator.
+     - ``+test=random`` with the corner and all-ones operands, and the formal
+       proof of one limb's array and compression sum on smtbmc with z3,
+       planned
+   * - DR3
+     - MACs accepted at edges 0 and 4. Limb 3's high vectors of the first were
+       replaced at edge 10 by the second's limb 0 before the high part was
+       resolved at edge 11, so every back-to-back MAC returned a wrong high
+       part.
+     - high
+     - Limb 3's high vectors are copied to a separate high register at edge
+       10.
+     - ``+test=dependent`` (back-to-back MACs on the same and on different
+       carry registers), planned
+   * - DR4
+     - Folding the two row carries and the top bit took a 33rd MAC per row,
+       so the multiply took 64 x 33 x 4 + 12 = 8,460 cycles against about
+       8,200.
+     - medium
+     - MAC with fold writes the top limb after its window in the same write
+       and keeps bit 64 as the fold bit. A row is 32 MACs.
+     - ``+test=workload`` (``FIGURE modmul_cycles``) and ``+test=hazards``
+       with a fold whose top exceeds ``2^64``, planned
+   * - DR5
+     - A ready gated by the first of two reset registers accepted a
+       handshake into logic cleared at the same edge. L2 requests accepted in
+       the last two edges before reset were cleared and never answered.
+     - high
+     - Ready outputs reset low and are gated by every reset stage. Accepted
+       L2 requests drain with their responses, and the minimum reset length
+       covers the drain.
+     - ``+test=reset``, planned
+   * - DR6
+     - Context 3 owns slots 48 to 63. An addend at slot 15, limb 61 reached
+       bank row 256, which wraps to row 0 in context 0, while the check saw
+       only slot 15 < 16.
+     - high
+     - Every slot a MAC touches, the addend continuation and the fold limb
+       included, is checked against the partition and physical slot 63.
+     - ``+test=errors`` (limbs 61 to 63 of a partition's last slot and of
+       physical slot 63), planned
+   * - DR7
+     - MAC on carry register 1, a faulted MAC on register 0, then a chained
+       MAC on register 0. The third took register 1's running carry, and a
+       chain-start MAC could continue the previous chain.
+     - medium
+     - A MAC is dependent only when the previous launched MAC used the same
+       register without fault and the new one has chain start clear.
+       Otherwise k comes from the carry register file.
+     - ``+test=hazards``, planned
+   * - DR8
+     - ``SLICE_WIDTH`` = 32 is accepted (interval 8, latency 16), but the
+       testbench bounds were fixed at 4 and 12, so a legal build failed its
+       own testbench.
+     - medium
+     - The bounds follow ``SLICE_WIDTH``. The locked goals are for 64 and
+       change if 32 is chosen.
+     - the testbench at the chosen width, planned
+   * - DR9
+     - The SRAM clock pin is 25 fF. An ICGx1 drives it with about 237 ps of
+       slew at TT and an ICGx2 with about 121 ps, against the 60 ps
+       clock-pin limit, on all sixteen banks.
+     - medium
+     - Each bank gate drives the pin through a clock buffer, balanced by the
+       tree builder.
+     - sign-off clocks and electrical checks at every corner, planned
+   * - DR10
+     - With L2 reads streaming on phase 1, a lone instruction restarted the
+       frame and put its A read on an L2 edge. One of them had to yield, 3
+       cycles for the instruction or a 7-cycle L2 gap.
+     - medium
+     - The frame restarts only when the pipeline and L2 are both idle.
+       Otherwise instructions wait for phase 0, which counts as contention.
+     - ``+test=latency`` (a lone instruction in each phase of an L2 stream,
+       and with no L2 traffic), planned
+   * - DR11
+     - With MY and R0 in both rows, the south row's read pins were at the
+       south core edge, 135 to 144 um from the rotation network.
+     - low
+     - The south row is placed as R180 and MX pairs.
+     - CI floorplan check (orientations), planned. Bus plan routed length, a
+       later run, planned
+   * - R2-1
+     - No residue check covered the fold sum, so a wrong top limb or a
+       flipped fold bit was stored silently.
+     - high
+     - Fold check of ``res(high) + res(other) + fold_old`` against
+       ``res(top[63:0]) + top[64] * (2^64 mod m)``, and the fold bit stored
+       in two copies compared on use (Ulladulla-MAC specification, Checks
+       and error injection).
+     - ``+test=config`` with injection bits 3 and 4, planned
+   * - R2-2
+     - The read-after-write hold compared only the destination window. A MAC
+       reading the fold limb, or its continuation into the next slot, right
+       after the MAC with fold read the old value.
+     - medium
+     - The hold compares global limb intervals, the fold limb included.
+     - ``+test=hazards``, planned
+   * - R2-3
+     - Reset could stop the frame that accepted L2 requests need to finish,
+       and drop an acknowledged L2 write in the shared bank control.
+     - high
+     - The frame, bank channels and rotation network reset on the late L2
+       reset, after the drain. Instructions are discarded by clearing their
+       valid bits on the early reset. The minimum reset length is 8 edges.
+     - ``+test=reset``, planned

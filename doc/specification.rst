@@ -1,0 +1,669 @@
+===========================
+Ulladulla-MAC specification
+===========================
+
+Ulladulla-MAC is the checked large-integer multiply-accumulate unit of a
+mainframe core. Core firmware runs Montgomery multiplication and
+exponentiation on it, with the operands held in the sixteen SRAM banks of the
+unit. It is one flat block, ``ulladulla``, in ASAP7 at 937.5 MHz, with sixteen
+fakeram_256x64 banks and about 50,000 cells.
+
+Function
+========
+
+Every MAC instruction computes ``{high, low} = A * b + C + k`` on 320 bits.
+The largest operands give exactly ``2^320 - 1``, so nothing is lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - operand
+     - bits
+     - source
+   * - A
+     - 256
+     - multiplicand window, limbs ``4*wa`` to ``4*wa+3`` of slot ``sa``
+       (limb j of the window has weight ``2^(64j)``)
+   * - b
+     - 64
+     - ``issue_multiplier``
+   * - C
+     - 256
+     - addend, four consecutive limbs from limb ``lc`` of slot ``sc`` at any
+       alignment (an addend that starts above limb 60 continues into limbs 0,
+       1 and 2 of slot ``sc+1``)
+   * - k
+     - 64
+     - 0 with chain start, otherwise the value of carry register ``r``
+   * - low
+     - 256
+     - written to limbs ``4*wd`` to ``4*wd+3`` of slot ``sd``
+   * - high
+     - 64
+     - written to carry register ``r`` and returned on ``result_carry``
+
+The field names are those of the command (Ulladulla-MAC interface, section
+Command formats). Carry register ``r`` belongs to context ``r[2:1]``. Each of
+the four contexts owns two carry registers, one fold bit and one partition of
+the banks. In a Montgomery row, one carry register carries the ``a * b_i``
+chain and the other the ``m * N`` chain.
+
+There are three kinds of MAC:
+
+* MAC returns the high part on ``result_carry``.
+* MAC returning the low limb returns limb 0 of the low part (bits 63:0)
+  instead. The high part still goes to the carry register. The core needs
+  this limb to form the quotient digit ``m = u0 * n' mod 2^64``.
+* MAC with fold ends a Montgomery row. It forms the 65-bit
+  ``top = high + carry register (r xor 1) + fold bit of the context``.
+  ``top[63:0]`` is written to the limb after the destination window (limb
+  ``4*wd+4`` of slot ``sd``, which is limb 0 of slot ``sd+1`` when
+  ``wd = 15``) in the same bank write as the window, and ``top[64]`` becomes
+  the fold bit of the context. It returns the high part.
+
+The fourth opcode is a configuration packet. Packets set the partition of a
+context, the check enables and the error injection mask, and clear the fold
+bit of a context.
+
+Instructions behave as if each one completed before the next was accepted.
+The only exceptions are L2 accesses, whose ordering against instructions is
+given in the Ulladulla-MAC interface, section Requests that meet.
+
+Memory map
+==========
+
+A slot holds one 4,096-bit operand as 64 limbs of 64 bits. The banks hold 64
+physical slots (32 KiB), striped so that a window of four limbs is read from
+four banks at once.
+
+* The physical slot of a MAC operand is ``p = base(context) + s``, where
+  ``s`` is the 4-bit slot field of the command.
+* The global limb index of limb ``l`` of slot ``p`` is ``g = 64*p + l``
+  (12 bits). Limb ``g`` is stored in bank ``g mod 16`` at row ``g div 16``.
+* An aligned window ``w`` of slot ``p`` occupies banks ``4*(w mod 4)`` to
+  ``4*(w mod 4)+3`` (one quad) at row ``4*p + w div 4``.
+* A misaligned addend occupies four consecutive banks modulo 16 and may wrap
+  into the next row. Its continuation into the next slot is simply the next
+  global limbs.
+* L2 addresses name aligned windows of physical slots and are not
+  partitioned (Ulladulla-MAC interface, section L2 port).
+
+Partitions and faults
+=====================
+
+The partition of context ``c`` is a base slot (0 to 63) and a slot count (0
+to 16). The reset values give each context sixteen slots of its own
+(Ulladulla-MAC interface, section Registers). A MAC touches these slots:
+
+* the multiplicand slot ``sa``
+* the addend slot ``sc``, and ``sc+1`` when ``lc > 60``
+* the destination slot ``sd``, and for a MAC with fold also ``sd+1`` when
+  ``wd = 15`` (the fold limb of a lower window lies inside ``sd``)
+
+A MAC raises a range fault when any slot ``s`` that it touches has
+``s >= count`` or ``base + s > 63``. A faulted MAC writes nothing, neither
+banks nor carry register nor fold bit. It returns status 1 and a zero carry
+at the normal time. Faults of configuration packets are listed with their
+items (Ulladulla-MAC interface, section Command formats).
+
+Results
+=======
+
+Every accepted command returns exactly one result, in acceptance order. This
+holds for MACs of every kind, faulted or not, and for configuration packets,
+which return a zero carry. Results have no back-pressure because the core's
+writeback always takes them. The status codes are tabulated in the
+Ulladulla-MAC interface, section Result status.
+
+Carry chaining
+==============
+
+Chaining is not visible at the ports. It decides where the pipeline takes
+``k`` from, and both sources give the ``k`` of the function above.
+
+A MAC is dependent when the previous launched MAC used the same carry
+register and raised no fault, and the new MAC has chain start clear.
+Configuration packets are not MACs. Faulted MACs are, so a faulted MAC
+breaks the chain of the next one. A dependent MAC takes ``k`` straight from
+the limb loop, as the previous MAC's last high vectors and carry-out, which
+are held until the next valid limb. Any other MAC takes ``k`` from the carry
+register file, or 0 with chain start. The carry register file is written in
+time for every later instruction, so no chaining case needs a hold.
+
+Checks and error injection
+==========================
+
+Residues modulo 7 and modulo 15 are computed independently of the datapath
+and compared when the instruction completes. ``res(x)`` is ``x mod m`` for
+``m`` of 7 and 15.
+
+* Result check. ``res(A)*res(b) + res(C) + res(k)`` is compared with
+  ``res(low) + res(high) * (2^256 mod m)``, with ``2^256 mod 7 = 2`` and
+  ``2^256 mod 15 = 1``. ``res(k)`` is the stored residue of the carry
+  register (0 for chain start).
+* Carry register check. Every carry register stores its 64 bits with both
+  residues. On every read the stored residues are compared with residues
+  recomputed from the stored value. Every MAC without chain start reads its
+  own register, and a MAC with fold also reads the other register of its
+  context.
+* Fold check. ``res(high) + res(other) + fold_old`` is compared with
+  ``res(top[63:0]) + top[64] * (2^64 mod m)``, with ``2^64 mod 7 = 2`` and
+  ``2^64 mod 15 = 1`` and with ``res(other)`` the stored residue. The fold
+  bit is stored in two copies, which are compared on every use.
+
+Only MACs without fault are checked. Each check is gated by its enable, using
+the enables in force when the instruction was accepted. A failure pulses
+``check_error`` with a code that names the check and the carry register
+(Ulladulla-MAC interface, section Check code).
+
+The error injection mask lets the testbench show that each check fires. It
+applies to instructions accepted while it is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - bit
+     - effect
+   * - 0
+     - The predicted result residue modulo 7 is wrong, so the result check
+       modulo 7 fails on every checked MAC.
+   * - 1
+     - The same modulo 15.
+   * - 2
+     - The MAC writes its carry register with bit 0 of both stored residues
+       inverted. Every later read of that register fails the carry register
+       check until the register is written again. Because the stored residue
+       is also ``res(k)``, a MAC that reads it as its own register fails both
+       result checks, and a MAC with fold that reads it as the other register
+       fails the fold check.
+   * - 3
+     - The predicted fold residue is wrong, so the fold check fails on every
+       MAC with fold.
+   * - 4
+     - A MAC with fold writes the second copy of the fold bit inverted, so the
+       next MAC with fold of that context fails the fold check.
+
+A planted fault is removed by a write of the register or fold bit without
+injection, by a fold clear, or by a reset.
+
+Pipeline
+========
+
+Edges and cycles are numbered as in the Ulladulla-MAC interface, from the
+edge at which the instruction is accepted (edge 0). The table gives an
+instruction's path without contention.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - edge
+     - action
+   * - 0
+     - command and multiplier captured in the issue register at the west pins
+   * - 1
+     - decode, partition, hazard and frame checks; launch record (``launch_t``)
+       and Booth digits registered; multiplicand row addresses registered in
+       the bank channels
+   * - 2
+     - multiplicand banks sample (A read, frame phase 2)
+   * - 3
+     - multiplicand rotated and registered beside the array with a second
+       copy of the digits; addend row addresses registered in the bank
+       channels
+   * - 4
+     - addend banks sample (C read, frame phase 0)
+   * - 4 to 7
+     - limbs 0 to 3 through Booth stage 1
+   * - 5
+     - addend rotated and registered
+   * - 5 to 8
+     - limbs 0 to 3 through Booth stage 2, giving two 130-bit vectors whose
+       sum modulo ``2^130`` is the exact 128-bit product
+   * - 6 to 9
+     - limb i compressed with addend limb i and the previous limb's high
+       vectors
+   * - 7 to 10
+     - limb i resolved by a 64-bit add with the previous limb's carry-out as
+       carry-in, and registered in the result limbs; write addresses
+       registered in the bank channels at edge 10
+   * - 10
+     - limb 3's high vectors copied to the high register
+   * - 11
+     - high part and top resolved; carry register, fold bit and result
+       register written; banks sample the write (W, frame phase 3)
+   * - 12
+     - residue comparison registered as ``check_error`` and ``check_code``
+
+The multiplicand read, the addend read and the write fall on phases 2, 0 and
+3 of a 4-cycle frame. Phase 1 is left to L2, so instruction and L2 accesses
+never collide. How the frame paces acceptance is part of the port timing
+(Ulladulla-MAC interface, section Issue).
+
+Every value that belongs to one instruction (digits, addresses, opcode, carry
+register, enables) travels down the pipeline with it, so no register is
+reloaded before its last use. The high vectors are bits 129:64 of the two
+compressed vectors, each taken as a signed 66-bit number. Their sum plus the
+carry-out is then the exact high part, with no false ``2^66``, because the
+true partial sum is below ``2^128``. The Booth sign-extension constant is
+cancelled in the accumulator.
+
+The limb loop holds one compression of the carry-out bits and one 64-bit add,
+which must close in one cycle because dependent MACs chain without a bubble.
+The running high vectors only advance on valid limbs.
+
+An instruction that reads limbs an older instruction has still to write is
+held in the issue register until the write has been made (Ulladulla-MAC
+interface, section Requests that meet).
+
+Montgomery multiply
+===================
+
+The workload is a 4,096-bit Montgomery multiply ``T = a * b * 2^-4096 mod N``
+with N odd, ``a, b < N`` and no final subtraction, so ``T < 2N``. The core
+holds ``n' = -N^-1 mod 2^64``. The word-serial, row-by-row schedule uses one
+array for both the multiplication and the reduction, like the
+single-multiplier arrangement in the ASAP'06 paper on a scalable public-key
+processor architecture (Section III.B, Scalability). We interleave the two
+within every row.
+
+In context 0, a is in slot 0, N in slot 1 and T in slot 2, and limb 0 of
+slot 3 is the fold limb (limb 64 of T). Carry register 0 carries the
+``a * b_i`` chain and carry register 1 the ``m * N`` chain. Before the
+multiply, slot 2 and the fold limb are zero and the fold bit is cleared.
+Row i (0 to 63) is 32 MACs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 5 10 15 15 13 8
+
+   * - pass, w
+     - opcode
+     - r
+     - chain start
+     - multiplicand
+     - addend
+     - destination
+     - b
+   * - A, 0
+     - MAC returning the low limb
+     - 0
+     - yes
+     - slot 0, window 0
+     - slot 2, limb 1
+     - slot 2, window 0
+     - ``b_i``
+   * - A, 1 to 15
+     - MAC
+     - 0
+     - no
+     - slot 0, window w
+     - slot 2, limb ``4w+1``
+     - slot 2, window w
+     - ``b_i``
+   * - M, 0
+     - MAC
+     - 1
+     - yes
+     - slot 1, window 0
+     - slot 2, limb 0
+     - slot 2, window 0
+     - m
+   * - M, 1 to 14
+     - MAC
+     - 1
+     - no
+     - slot 1, window w
+     - slot 2, limb ``4w``
+     - slot 2, window w
+     - m
+   * - M, 15
+     - MAC with fold
+     - 1
+     - no
+     - slot 1, window 15
+     - slot 2, limb 60
+     - slot 2, window 15
+     - m
+
+``b_i`` is limb i of b. Pass A computes ``U = T + a * b_i`` and leaves its top
+limb in carry register 0. Its first result is ``u0``, from which the core
+forms ``m = u0 * n' mod 2^64``. Pass M computes ``V = U + m * N``, whose limb
+0 is zero. The fold writes limb 64 of V (the M chain's high part plus carry
+register 0 plus the fold bit) to the fold limb and bit 4160 of V to the fold
+bit. The next row's pass A reads V one limb up (the addend of window 15
+reaches limbs 61 to 63 and the fold limb), which is ``V / 2^64``. After row
+63, T is limbs 1 to 63 of slot 2 and the fold limb, with the fold bit as bit
+4096.
+
+Every MAC after the first of each pass is dependent, and the schedule never
+meets the read-after-write hold.
+
+Throughput and latency
+======================
+
+The array takes one limb product per cycle, so a MAC spends 256/64 = 4 cycles
+in the array, and MACs issue every 4 cycles whether or not they are dependent.
+The latency from acceptance to the edge at which the core samples the result
+is 12 = 8 + 256/64 cycles. The 8 fixed cycles are the launch, the multiplicand
+read, its rotation, the second Booth stage of the last limb, the compression,
+the limb add, the high part and the result register. They include the port
+registers and the bank read.
+
+The multiply is 64 rows of 32 MACs, 2,048 MACs issued 4 cycles apart. From
+the first acceptance to the sampling of the last result it takes
+``2,048 * 4 - 4 + 12 = 8,200`` cycles (8.75 us at 937.5 MHz).
+
+SLICE_WIDTH
+===========
+
+``SLICE_WIDTH`` in ``ulladulla_pkg`` is the width of the array's multiplicand
+slice. It is planned at 64 bits, and 32 is accepted if trial synthesis needs
+it. With width W each limb takes 64/W cycles, and every bound follows W.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - figure
+     - rule
+     - W = 64
+     - W = 32
+   * - issue interval (cycles)
+     - 256/W
+     - 4
+     - 8
+   * - latency bound (cycles)
+     - 8 + 256/W
+     - 12
+     - 16
+   * - Montgomery multiply (cycles)
+     - 8,192 * 64/W + 8
+     - 8,200
+     - 16,392
+   * - Montgomery multiply bound (cycles)
+     - 8,250 * 64/W
+     - 8,250
+     - 16,500
+
+The pipeline table and the edge numbers of the port timing are drawn for W =
+64. The testbench reads W from the package, so a build at either width is held
+to its own bounds. The locked goals are for 64 and change if W changes. The
+array is most of the cells, so its size moves roughly with W.
+
+Units and sizes
+===============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 55 20
+
+   * - module
+     - function
+     - cells
+   * - ``issue_decoder``
+     - issue register, decode, configuration, partitions, hazards, frame
+     - 3,000
+   * - ``bank_controller``
+     - bank channels, rotation network, write select, L2 port
+     - 12,000
+   * - ``booth_array``
+     - 64 x ``SLICE_WIDTH`` radix-4 Booth carry-save array, two stages
+     - 22,000
+   * - ``accumulator``
+     - compression, limb loop, high part, fold, dependent bypass
+     - 5,500
+   * - ``residue_check``
+     - residue prediction and comparison
+     - 3,000
+   * - ``carry_registers``
+     - eight checked carry registers and four fold bits in two copies
+     - 2,000
+   * - ``bank_memory`` (16)
+     - fakeram_256x64, its clock gate and clock buffer
+     - macros
+   * - ``clock_gate``, ``reset_pipeline``
+     - wrappers
+     - small
+
+The total is about 48,000 cells before hold repair. Hold repair at the SRAM
+inputs (50 ps at every corner) adds an estimated 2,400 to 5,900 buffers. We
+expect about 4,500 flip-flops. All of these counts are estimates until
+synthesis.
+
+Floorplan
+=========
+
+The core is a 1.5:1 rectangle, long side east-west, at 50% starting
+utilization. About 6,000 um2 of cells and 11,236 um2 of SRAM (sixteen
+16.72 x 42.0 um banks) need 34,472 um2 at 50%. At 1.5:1 that is 227.4 x
+151.6 um, so the core is 228 x 152 um. The outline is fixed at RTL freeze.
+
+The SRAM pins are on one vertical edge (M4), with the read data in the lower
+18 um. Banks 0 to 7 form a row along the north edge and banks 8 to 15 a row
+along the south edge, flush with the core edge and in bank order from west to
+east.
+
+* The north row is four pairs placed MY and R0, and the south row four pairs
+  placed R180 and MX. Each pair's pins face a shared channel of about 12 um,
+  and the read pins of both rows face the middle band.
+* Eight banks and four channels take 8 x 16.72 + 4 x 12 = 181.8 um of each
+  row, which leaves about 46 um for spacing between the pairs and at the row
+  ends.
+* The channels hold the bank registers and the hold buffers of the SRAM
+  inputs.
+* The middle band is 152 - 2 x 42 = 68 um high. From west to east it holds
+  the control, the accumulator and checks, the array, the rotation network
+  and the L2 port. The rotation network sits near the middle of the bank
+  span.
+* Issue, result, check, reset, clock and scan pins are on the west edge near
+  mid-height. The L2 pins are on the east edge.
+* Signals route on M1 to M7. The power grid has M1 and M2 rails, M5 straps
+  over the banks to their M4 pins, and an M8 and M9 mesh that also carries
+  the supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 34 20
+
+   * - bus
+     - bits
+     - route
+     - stations
+   * - multiplier and Booth digits
+     - 64, 99
+     - west pins to array
+     - issue register, digit registers
+   * - bank read data
+     - 16 x 64
+     - banks to rotation network
+     - none (one cycle)
+   * - operand (A, C, L2 read)
+     - 256
+     - rotation network to array, accumulator and east pins
+     - operand registers
+   * - carry-save product
+     - 2 x 130
+     - array to accumulator
+     - array output register
+   * - result limbs and top
+     - 5 x 64
+     - accumulator to bank channels
+     - result register
+   * - L2 request data
+     - 256
+     - east pins to bank channels
+     - L2 register
+   * - carry and result
+     - 64
+     - accumulator to carry registers and west pins
+     - result register
+
+Write data needs no rotation because destinations and L2 writes are aligned.
+Result limb j goes to banks j, j+4, j+8 and j+12, selected against L2 data,
+and the fold limb goes to the first bank of the next quad. Read data passes
+one 16-to-4 rotation network that A, C and L2 reads share in different
+cycles.
+
+The farthest read pins are about 140 um (Manhattan) from the rotation
+network. That is up to about 90 um along the row from the outer pair's
+channel to the middle of the span, and up to 52 um across (18 um of read
+pins and 34 um to the middle of the band). The read of such a bank has one
+cycle for 218 ps of SRAM access (240 ps with the 10% derate of the
+typical-only view), the wire, a 16-to-1 selection and the setup of the
+operand register. After the 32 ps uncertainty this leaves about 795 ps for
+the wire, the selection and the setup, or about 755 ps after their 5%
+derate, so the read data bus has no station. The SRAM figures rest on a
+typical-only model and are estimates.
+
+Clocking and timing
+===================
+
+There is one clock, ``clk``, entering on the west edge. In mode ``func`` it
+runs at 937.5 MHz, the memory-nest clock (the DDR5-7500 I/O clock divided by
+four), with an SDC period of 1066.6 ps. In mode ``shift`` it runs at 100 MHz
+(10 ns) on the same pin.
+
+* Uncertainty is 32 ps for setup and 8 ps for hold.
+* Derates are 5% on cells and nets and 10% on the SRAMs.
+* Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+* SLVT cells stay at or below 28% of cells. LVT and RVT are used first.
+
+The port budgets (Ulladulla-MAC interface, section Ports) leave this time
+inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - ports
+     - budget
+     - outside
+     - inside
+     - after uncertainty
+   * - issue, result, reset
+     - 65%
+     - 693 ps
+     - 373 ps
+     - about 340 ps
+   * - check
+     - 50%
+     - 533 ps
+     - 533 ps
+     - about 500 ps
+   * - L2
+     - 45%
+     - 480 ps
+     - 587 ps
+     - about 555 ps
+   * - every port in ``shift``
+     - 50%
+     - 5 ns
+     - 5 ns
+     - 4.97 ns
+
+On the west edge about 340 ps remain for the wire from the pin, the flop's
+clock-to-output and its setup. Every west input therefore goes straight into
+a flop and every west output comes straight from one, with only the reset
+gate after the ready flop. The L2 port has more margin, but it is also
+registered at the east edge because its 256-bit buses fan out to banks on
+both rows.
+
+Reset
+=====
+
+``rst_n`` is synchronous and active low, because the ASAP7 scan flops have no
+reset. It is registered in a chain of seven stages before it fans out. The
+second stage drives the early reset of the instruction path. The seventh
+drives the late reset of the L2 path, which leaves time for L2 requests
+accepted before the reset to drain with their responses.
+
+``rst_n`` must stay low for at least 8 consecutive edges. Seven edges fill
+every stage from any start state, and the last response of the L2 drain is
+taken at the eighth edge, so a reset of this length ends with no L2 request
+outstanding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - part
+     - reset
+     - effect
+   * - issue register and valid bits of every launched instruction
+     - early
+     - instructions in flight are discarded
+   * - result and check registers
+     - early
+     - outputs low
+   * - carry registers, fold bits (both copies)
+     - early
+     - 0 with consistent residues
+   * - partitions, check enables, injection mask
+     - early
+     - reset values (Ulladulla-MAC interface, section Registers)
+   * - frame, bank channels, rotation network, L2 port
+     - late
+     - cleared after the drain
+   * - ready outputs
+     - every stage
+     - low from the first stage until every stage is released
+   * - bank contents
+     - none
+     - unchanged, except a write already due may or may not be made
+
+The frame, the bank channels and the rotation network stay out of reset until
+the drain ends, because accepted L2 requests need them to finish and an
+acknowledged L2 write must not be dropped. Instructions are discarded by
+clearing their valid bits only. The reset timing at the ports is given in the
+Ulladulla-MAC interface, sections Reset and Requests that meet.
+
+Clock gating and scan
+=====================
+
+Every clock gate is a ``clock_gate`` wrapper around an ASAP7 ICG cell, with
+its test enable tied to ``scan_enable`` so that scan shift reaches every
+flop. Each bank sits behind a ``bank_memory`` wrapper with its own gate,
+enabled by its channel's registered chip enable, so an idle bank gets no
+clock edge. The SRAM clock pin is 25 fF, which an ICGx1 drives with about
+237 ps of slew at TT and an ICGx2 with about 121 ps, against the 60 ps
+clock-pin limit. The gate therefore drives the pin through a clock buffer
+sized for that limit, and the tree builder balances the buffered gates. SRAM
+chip and write enables are held low while ``scan_enable`` is high.
+
+Scan flops replace the plain ones after the floorplan, and sixteen chains are
+stitched by location after global placement. About 4,500 flops give chains of
+about 280, which must be within 10% of each other. In the RTL the scan ports
+stand with ``scan_out`` tied to 0.
+
+Power
+=====
+
+For the static IR-drop analysis we assume 2.0 mW per accessed SRAM and 0.2 mW
+per idle SRAM. Both are estimates. A bank counts as accessed in a cycle in
+which its chip enable is set. The drop must stay within 3% per rail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - case
+     - banks accessed
+     - SRAM power
+   * - Montgomery stream, average over a frame
+     - 3
+     - 8.6 mW
+   * - Montgomery stream with L2 reads on phase 1
+     - 4
+     - 10.4 mW
+   * - worst cycle (fold write)
+     - 5
+     - 12.2 mW
+   * - every bank accessed (bound)
+     - 16
+     - 32.0 mW
+
+The logic power is taken from the activity of the Montgomery workload run of
+the testbench at sign-off.

@@ -1,0 +1,72 @@
+source flow/setup.tcl
+read_stage scan
+read_constraints constraints/func.sdc
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+check_constrained $build/reports/check_setup.txt
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+global_connect
+
+# DETAILED PLACEMENT
+# The detailed placer takes a partial blockage for a full one and would evict
+# the bank registers from the channels. The channel blockages are set aside
+# while it runs and put back after.
+set block [ord::get_db_block]
+set partial {}
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    set box [$blockage getBBox]
+    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $density]
+    odb::dbBlockage_destroy $blockage
+  }
+}
+if {[catch {
+  detailed_placement
+  check_placement -verbose -report_file_name $build/reports/check_placement.txt
+} message]} {
+  write_db $build/place_failed.odb
+  error "detailed placement failed, see $build/place_failed.odb: $message"
+}
+foreach blockage $partial {
+  lassign $blockage x0 y0 x1 y1 density
+  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
+}
+check_supply_pins
+estimate_parasitics -placement
+
+# TIMING
+write_db $build/placed.odb
+report_stage_timing place
+set sram_cells [get_cells -filter "ref_name == fakeram_256x64" *]
+set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
+set functional_inputs [get_ports -filter "direction == input" {issue_* l2_* rst_n}]
+set registers [all_registers -clock_pins]
+set classes [list \
+  "input to register" [list -from $functional_inputs -to [all_registers -data_pins]] \
+  "register to output" [list -from $registers -to [all_outputs]] \
+  "register to register" [list -from $registers -to [all_registers -data_pins]] \
+  "register to SRAM" [list -from $registers -to $sram_inputs] \
+  "SRAM to register" [list -from $sram_cells] \
+  "scan enable" [list -from [get_ports scan_enable]] \
+]
+set summary $build/reports/place.classes.txt
+set detail $build/reports/place.paths.txt
+file delete $summary $detail
+foreach {class arguments} $classes {
+  set channel [open $summary a]
+  puts $channel "CLASS $class"
+  close $channel
+  report_checks {*}$arguments -path_delay max -scenes slow -group_path_count 3 -format summary >> $summary
+  report_checks {*}$arguments -path_delay max -scenes slow -format full_clock_expanded \
+    -fields {slew capacitance fanout} >> $detail
+}
+puts [exec cat $summary]
+report_design_area
