@@ -6,6 +6,7 @@
     "rtl/bank_controller.sv",
     "rtl/bank_memory.sv",
     "rtl/booth_array.sv",
+    "rtl/booth_row.sv",
     "rtl/carry_registers.sv",
     "rtl/carry_save_level.sv",
     "rtl/clock_gate.sv",
@@ -37,7 +38,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=smoke",

@@ -221,7 +221,7 @@ instruction's path without contention.
      - addend rotated and registered
    * - 5 to 8
      - limbs 0 to 3 through Booth stage 2, giving two 130-bit vectors whose
-       sum modulo ``2^130`` is the exact 128-bit product
+       sum is exactly the 128-bit product plus ``3*2^128 - 3*2^64``
    * - 6 to 9
      - limb i compressed with addend limb i and the previous limb's high
        vectors
@@ -230,10 +230,11 @@ instruction's path without contention.
        carry-in, and registered in the result limbs; write addresses
        registered in the bank channels at edge 10
    * - 10
-     - limb 3's high vectors copied to the high register
+     - high part resolved and registered (it replaces the copy of limb 3's
+       high vectors)
    * - 11
-     - high part and top resolved; carry register, fold bit and result
-       register written; banks sample the write (W, frame phase 3)
+     - top resolved; carry register, fold bit and result register written;
+       banks sample the write (W, frame phase 3)
    * - 12
      - residue comparison registered as ``check_error`` and ``check_code``
 
@@ -244,11 +245,24 @@ never collide. How the frame paces acceptance is part of the port timing
 
 Every value that belongs to one instruction (digits, addresses, opcode, carry
 register, enables) travels down the pipeline with it, so no register is
-reloaded before its last use. The high vectors are bits 129:64 of the two
-compressed vectors, each taken as a signed 66-bit number. Their sum plus the
-carry-out is then the exact high part, with no false ``2^66``, because the
-true partial sum is below ``2^128``. The Booth sign-extension constant is
-cancelled in the accumulator.
+reloaded before its last use.
+
+Every carry-save vector is kept non-negative and exact, with no carry lost
+above bit 129. The array adds one constant row, so that its two vectors sum to
+exactly ``a*b + 3*2^128 - 3*2^64`` as integers; the constant cancels the Booth
+sign extension and leaves every row non-negative. The high vectors are bits
+129:64 of the two compressed vectors, taken unsigned, and carry
+``H + 3*2^64``. A MAC that does not continue the chain starts from
+``Hs = {2'b11, k}``, ``Hc = 0`` and carry-in 0. Each frame then holds
+``X + 3*2^128 - carry_in`` with ``X = a*b + c + H < 2^128``, so no vector
+reaches ``2^130``, and the high part is
+``(Hs[63:0] + Hc[63:0] + carry_out) mod 2^64``. Taking the high vectors as
+signed numbers instead is not exact: when both vectors have bits 129:128 equal
+to 10 the signed sum is ``2^130`` short, and the next limb gains a false
+``-2^66``.
+
+The high part is resolved at edge 10, one gate level after limb 3's adder,
+so the carry register stores its value and both residues together at edge 11.
 
 The limb loop holds one compression of the carry-out bits and one 64-bit add,
 which must close in one cycle because dependent MACs chain without a bubble.

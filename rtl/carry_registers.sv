@@ -91,7 +91,7 @@ module carry_registers
   assign carry_value = record_5.chain_start ? '0 : entry[record_5.carry_select].value;
 
   // OWN REGISTER READ AT EDGE 9
-  // Edge 9 is after the write of a MAC launched four edges earlier (its edge 11 is our 7).
+  // A MAC launched four edges earlier writes at its edge 11, which is edge 7 here.
   logic own_clk;
 
   clock_gate own_gate (

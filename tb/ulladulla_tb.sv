@@ -557,7 +557,7 @@ module ulladulla_tb;
     idle(7);
   endtask
 
-  // MEMORY HELPERS
+  // MEMORY FILL AND READBACK
   task automatic fill_slot(int physical_slot);
     for (int w = 0; w < 16; w++)
       l2_write(window_address(physical_slot, w), random_window());
@@ -1438,9 +1438,10 @@ module ulladulla_tb;
       end
       wait_release();
 
-      // First cycle after release on both ports
+      // First cycle after release on both ports. The MAC continues the victim's
+      // carry register without chain start, so it must take k = 0 from the reset.
       fork
-        issue(mac(OP_MAC, 2, 1, 5, 0, 5, 0, 4, 0), random64());
+        issue(mac(OP_MAC, 0, 0, 0, 1, 1, 9, 4, 0), random64());
         l2_read(window_address(2, 15));
       join
       if (last_issue_accept_edge != release_edge + 7 || last_l2_accept_edge != release_edge + 7)
@@ -1478,7 +1479,7 @@ module ulladulla_tb;
       wait_release();
       fork
         l2_read(address);
-        issue(mac(OP_MAC, 0, 1, 0, 0, 1, 0, 7, 15), random64());
+        issue(mac(OP_MAC, 0, 0, 0, 0, 1, 0, 7, 15), random64());
       join
       if (last_issue_accept_edge != release_edge + 7 || last_l2_accept_edge != release_edge + 7)
         fail("first transfers after an L2 reset not accepted at Q+7");
@@ -1492,7 +1493,7 @@ module ulladulla_tb;
           l2_transfer(i % 2 == 0, window_address(11, i + offset), random_window());
         begin
           for (int i = 0; i < 6; i++)
-            issue(mac(OP_MAC, i % 2, i < 2, 0, i, 1, 4 * i, 2, i), random64());
+            issue(mac(OP_MAC, i % 2, 0, 0, i, 1, 4 * i, 2, i), random64());
           issue(mac(OP_MAC_FOLD, 1, 0, 2, 5, 1, 0, 3, 0), random64());
         end
       join
@@ -1518,7 +1519,7 @@ module ulladulla_tb;
     if (random_state == '0)
       random_state = 64'd1;
 
-    // Bench state is set here as well, because gate-level runs start every undriven variable at random
+    // Bench state is set here as well, because gate-level runs start uninitialised variables at random
     edge_count = 0;
     failed = 0;
     issue_fired = 0;
