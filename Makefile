@@ -22,7 +22,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPENROAD = FLOW_BUILD=$(BUILD) FLOW_VARS=$(ORFS_VARS) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 STAGE_SCRIPTS = flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: synth synth-modules floorplan macros pins pdn scan place ci-flow check-floorplan check-cases clean
+.PHONY: synth synth-modules floorplan macros pins pdn scan place ci-flow check-floorplan check-cases early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -35,17 +35,20 @@ place: $(BUILD)/placed.odb
 $(ORFS_VARS): flow/config.mk
 	$(ORFS) vars
 
+# ORFS tracks the sources but not its settings, so it starts afresh each time.
 $(BUILD)/synth.v: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
+	$(ORFS) clean_synth > /dev/null
 	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	FLOW_BUILD=$(BUILD) FLOW_REPORTS=$(ORFS_REPORTS) python3 flow/synth_summary.py | tee $(BUILD)/logs/synth_summary.log
+	python3 flow/synth_summary.py $(ORFS_REPORTS)/synth_stat.txt | tee $(BUILD)/logs/synth_summary.log
 
 # Cell counts by module, from a second synthesis that keeps every module. The
 # flow itself uses the flat netlist.
 synth-modules: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
 	$(ORFS) FLOW_VARIANT=modules SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 do-yosys-canonicalize do-yosys 2>&1 \
 	  | tee $(BUILD)/logs/synth_modules.log
-	grep -E "^=== |cells$$" $(ORFS_WORK)/reports/asap7/ulladulla/modules/synth_stat.txt | tee $(BUILD)/logs/synth_modules_summary.log
+	python3 flow/synth_summary.py $(ORFS_WORK)/reports/asap7/ulladulla/modules/synth_stat.txt \
+	  | tee $(BUILD)/logs/synth_modules_summary.log
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth.v $(ORFS_VARS) flow/floorplan.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/floorplan.log
@@ -97,5 +100,55 @@ check-cases: $(BUILD)/placed.odb
 
 ci-flow: place check-floorplan check-cases
 
+# Constraints and taps of the placed design, in every mode and corner.
+early: $(BUILD)/placed.odb
+	signoff run signoff/ulladulla.toml --early $< --out build/signoff/early
+
+# MODEL, BENCH AND PROOF
+SIGNOFF_CORES ?= 6
+FORMAL_TASKS = cases recoding row placement levels compression extraction
+
+.PHONY: model function formal $(addprefix formal-,$(FORMAL_TASKS)) ci ci-checks
+
+model:
+	python3 -m unittest discover -s tests -p 'test_model.py'
+
+# Bench, coverage and mutants on the RTL; the rest of sign-off needs the layout.
+function:
+	signoff run signoff/ulladulla.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/function
+
+formal: $(addprefix formal-,$(FORMAL_TASKS))
+
+$(addprefix formal-,$(FORMAL_TASKS)): formal-%:
+	mkdir -p build/formal
+	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
+
+# What CI runs: each part writes its own log, and the summary counts them.
+CI_PARTS = model function formal ci-flow early
+
+ci:
+	mkdir -p build/ci
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-part-,$(CI_PARTS)) || status=1; \
+	passed=0; failed=0; \
+	for part in $(CI_PARTS); do \
+	  if [ -f build/ci/$$part.pass ]; then passed=$$((passed + 1)); echo "PASS $$part"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$part (build/ci/$$part.log)"; tail -20 build/ci/$$part.log; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$status -eq 0 ]
+
+ci-part-%:
+	rm -f build/ci/$*.pass
+	$(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1
+	touch build/ci/$*.pass
+
+# The early run needs the placed database, so it waits for the flow.
+ci-part-early: ci-part-ci-flow
+
 clean:
 	rm -rf $(BUILD)
+
+# LATER STAGES AND OWN CHECKS
+-include flow/backend.mk scripts/checks.mk

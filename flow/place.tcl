@@ -6,6 +6,11 @@ set_routing_layers \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 check_constrained $build/reports/check_setup.txt
 
+# Repair builds buffer trees only for nets over a fanout limit. Without one it
+# strings a long chain of buffers along a net such as scan_enable (4,400 loads).
+# The limit serves the flow alone and stays out of the SDC.
+set_max_fanout 32 [current_design]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 

@@ -1,17 +1,12 @@
-# Bank 1 moved onto bank 0.
+# Bank 1 moved 20 um west, onto bank 0.
 # expect: FAIL bank 1 legal
 read_db $::env(CASE_INPUT)
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-  if {[regexp {^bank\\?\[0\\?\]} [$inst getName]]} {
-    set location [$inst getLocation]
-  }
-}
-foreach inst [$block getInsts] {
   if {[regexp {^bank\\?\[1\\?\]} [$inst getName]]} {
+    set box [$inst getBBox]
     $inst setPlacementStatus PLACED
-    $inst setOrient MY
-    $inst setLocation {*}$location
+    $inst setLocation [expr {[$box xMin] - 20000}] [$box yMin]
   }
 }
 write_db $::env(CASE_OUTPUT)

@@ -1,0 +1,136 @@
+// Four-state reset check of the ulladulla netlist from an unknown start.
+module four_state;
+
+  localparam int RESET_EDGES = 8;
+  localparam int WATCH_EDGES = 64;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         issue_valid = 1'b0;
+  logic         issue_ready;
+  logic [31:0]  issue_command = '0;
+  logic [63:0]  issue_multiplier = '0;
+  logic         result_valid;
+  logic [63:0]  result_carry;
+  logic [3:0]   result_status;
+  logic         check_error;
+  logic [7:0]   check_code;
+  logic         l2_request_valid = 1'b0;
+  logic         l2_request_ready;
+  logic         l2_request_write = 1'b0;
+  logic [9:0]   l2_request_address = '0;
+  logic [255:0] l2_request_data = '0;
+  logic         l2_response_valid;
+  logic [255:0] l2_response_data;
+  logic         scan_enable = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  ulladulla dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .issue_valid        (issue_valid),
+    .issue_ready        (issue_ready),
+    .issue_command      (issue_command),
+    .issue_multiplier   (issue_multiplier),
+    .result_valid       (result_valid),
+    .result_carry       (result_carry),
+    .result_status      (result_status),
+    .check_error        (check_error),
+    .check_code         (check_code),
+    .l2_request_valid   (l2_request_valid),
+    .l2_request_ready   (l2_request_ready),
+    .l2_request_write   (l2_request_write),
+    .l2_request_address (l2_request_address),
+    .l2_request_data    (l2_request_data),
+    .l2_response_valid  (l2_response_valid),
+    .l2_response_data   (l2_response_data),
+    .scan_enable        (scan_enable),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out)
+  );
+
+  always #5 clk = ~clk;
+
+  // CONTROL OUTPUTS
+  localparam int OUTPUTS = 7;
+  string name [OUTPUTS] = '{"issue_ready", "result_valid", "check_error", "l2_request_ready",
+                            "l2_response_valid", "result_status", "check_code"};
+
+  function automatic logic [7:0] sample(int index);
+    case (index)
+      0: return {7'b0, issue_ready};
+      1: return {7'b0, result_valid};
+      2: return {7'b0, check_error};
+      3: return {7'b0, l2_request_ready};
+      4: return {7'b0, l2_response_valid};
+      5: return {4'b0, result_status};
+      default: return check_code;
+    endcase
+  endfunction
+
+  // RESET AND WATCH
+  // The outputs are read from the last reset edge on, at each falling edge.
+  // Status and code must also be zero, because no instruction was issued.
+  int unknown [OUTPUTS];
+  int nonzero [OUTPUTS];
+  int first_bad [OUTPUTS];
+  logic [7:0] last_value [OUTPUTS];
+  int first_high [OUTPUTS];
+
+  initial begin
+    int failed;
+    logic [7:0] value;
+
+    for (int i = 0; i < OUTPUTS; i++) begin
+      unknown[i] = 0;
+      nonzero[i] = 0;
+      first_bad[i] = -1;
+      first_high[i] = -1;
+    end
+
+    repeat (RESET_EDGES - 1) @(posedge clk);
+    for (int edge_count = -1; edge_count < WATCH_EDGES; edge_count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (edge_count == -1) begin
+        rst_n = 1'b1;
+      end
+      for (int i = 0; i < OUTPUTS; i++) begin
+        value = sample(i);
+        last_value[i] = value;
+        if ($isunknown(value)) begin
+          unknown[i]++;
+          first_bad[i] = (first_bad[i] < 0) ? edge_count + 1 : first_bad[i];
+        end else if (i >= 5 && value != 0) begin
+          nonzero[i]++;
+          first_bad[i] = (first_bad[i] < 0) ? edge_count + 1 : first_bad[i];
+        end else if (value != 0 && first_high[i] < 0) begin
+          first_high[i] = edge_count + 1;
+        end
+      end
+    end
+
+    failed = 0;
+    for (int i = 0; i < OUTPUTS; i++) begin
+      if (unknown[i] == 0 && nonzero[i] == 0) begin
+        if (first_high[i] < 0) begin
+          $display("FOUR STATE %-18s known, low throughout", name[i]);
+        end else begin
+          $display("FOUR STATE %-18s known, high from edge %0d after release", name[i], first_high[i]);
+        end
+      end else begin
+        failed++;
+        $display("FOUR STATE %-18s FAIL: %0d unknown and %0d nonzero samples, first at edge %0d after release, last value %b",
+                 name[i], unknown[i], nonzero[i], first_bad[i], last_value[i]);
+      end
+    end
+    $display("FOUR STATE reset low for %0d edges, outputs watched for %0d edges after release", RESET_EDGES, WATCH_EDGES);
+    if (failed != 0) begin
+      $fatal(1, "FOUR STATE FAIL: %0d of %0d control outputs", failed, OUTPUTS);
+    end
+    $display("FOUR STATE PASS");
+    $finish;
+  end
+
+endmodule
