@@ -3,6 +3,7 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD ?= build/flow
 NUM_CORES ?= 4
 

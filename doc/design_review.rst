@@ -7,7 +7,8 @@ part in it and read only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show, each with its
 failing case. The R2 rows come from a second review of the revised plan. Every
 fix below is part of the specification. A test or run marked planned has not
-been made yet.
+been made yet; "passes" refers to the testbench run under sign-off and the
+proof at the commit that the runs record names.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ been made yet.
      - Every per-instruction value travels with its instruction. A second
        digit register beside the array is loaded at edge 3.
      - ``+test=dependent``, ``+test=random`` and ``+test=workload`` with a new
-       b on every instruction, planned
+       b on every instruction, passes
    * - DR2
      - b = 3 and a limb of 1 give Booth rows -1 and 4, whose vectors
        ``2^128 - 1`` and 4 sum to ``2^128 + 3``. Held modulo ``2^128``, the
@@ -34,9 +35,10 @@ been made yet.
      - high
      - The array emits the exact product in a 130-bit frame, and the
        sign-extension constant is cancelled in the accumulator.
-     - ``+test=random`` with the corner and all-ones operands, and the formal
-       proof of one limb's array and compression sum on smtbmc with z3,
-       planned
+     - ``+test=random`` with the corner and all-ones operands, passes; the
+       formal proof of one limb's array and compression sum, seven lemmas on
+       smtbmc with z3, passes and fails when the sign-extension constant is
+       dropped
    * - DR3
      - MACs accepted at edges 0 and 4. Limb 3's high vectors of the first were
        replaced at edge 10 by the second's limb 0 before the high part was
@@ -46,7 +48,7 @@ been made yet.
      - Limb 3's high vectors are copied to a separate high register at edge
        10.
      - ``+test=dependent`` (back-to-back MACs on the same and on different
-       carry registers), planned
+       carry registers), passes
    * - DR4
      - Folding the two row carries and the top bit took a 33rd MAC per row,
        so the multiply took 64 x 33 x 4 + 12 = 8,460 cycles against about
@@ -55,7 +57,7 @@ been made yet.
      - MAC with fold writes the top limb after its window in the same write
        and keeps bit 64 as the fold bit. A row is 32 MACs.
      - ``+test=workload`` (``FIGURE modmul_cycles``) and ``+test=hazards``
-       with a fold whose top exceeds ``2^64``, planned
+       with a fold whose top exceeds ``2^64``, passes
    * - DR5
      - A ready gated by the first of two reset registers accepted a
        handshake into logic cleared at the same edge. L2 requests accepted in
@@ -64,7 +66,7 @@ been made yet.
      - Ready outputs reset low and are gated by every reset stage. Accepted
        L2 requests drain with their responses, and the minimum reset length
        covers the drain.
-     - ``+test=reset``, planned
+     - ``+test=reset``, passes
    * - DR6
      - Context 3 owns slots 48 to 63. An addend at slot 15, limb 61 reached
        bank row 256, which wraps to row 0 in context 0, while the check saw
@@ -73,7 +75,7 @@ been made yet.
      - Every slot a MAC touches, the addend continuation and the fold limb
        included, is checked against the partition and physical slot 63.
      - ``+test=errors`` (limbs 61 to 63 of a partition's last slot and of
-       physical slot 63), planned
+       physical slot 63), passes
    * - DR7
      - MAC on carry register 1, a faulted MAC on register 0, then a chained
        MAC on register 0. The third took register 1's running carry, and a
@@ -82,7 +84,7 @@ been made yet.
      - A MAC is dependent only when the previous launched MAC used the same
        register without fault and the new one has chain start clear.
        Otherwise k comes from the carry register file.
-     - ``+test=hazards``, planned
+     - ``+test=hazards``, passes
    * - DR8
      - ``SLICE_WIDTH`` = 32 is accepted (interval 8, latency 16), but the
        testbench bounds were fixed at 4 and 12, so a legal build failed its
@@ -90,7 +92,8 @@ been made yet.
      - medium
      - The bounds follow ``SLICE_WIDTH``. The locked goals are for 64 and
        change if 32 is chosen.
-     - the testbench at the chosen width, planned
+     - the testbench at the chosen width (64), passes, with its bounds taken
+       from the package
    * - DR9
      - The SRAM clock pin is 25 fF. An ICGx1 drives it with about 237 ps of
        slew at TT and an ICGx2 with about 121 ps, against the 60 ps
@@ -98,7 +101,8 @@ been made yet.
      - medium
      - Each bank gate drives the pin through a clock buffer, balanced by the
        tree builder.
-     - sign-off clocks and electrical checks at every corner, planned
+     - sign-off clocks and electrical checks at every corner, planned (needs
+       the clock tree)
    * - DR10
      - With L2 reads streaming on phase 1, a lone instruction restarted the
        frame and put its A read on an L2 edge. One of them had to yield, 3
@@ -107,14 +111,14 @@ been made yet.
      - The frame restarts only when the pipeline and L2 are both idle.
        Otherwise instructions wait for phase 0, which counts as contention.
      - ``+test=latency`` (a lone instruction in each phase of an L2 stream,
-       and with no L2 traffic), planned
+       and with no L2 traffic), passes
    * - DR11
      - With MY and R0 in both rows, the south row's read pins were at the
        south core edge, 135 to 144 um from the rotation network.
      - low
      - The south row is placed as R180 and MX pairs.
-     - CI floorplan check (orientations), planned. Bus plan routed length, a
-       later run, planned
+     - CI floorplan check (orientations), passes and fails on a case with a
+       wrong orientation. Bus plan routed length, planned (needs routing)
    * - R2-1
      - No residue check covered the fold sum, so a wrong top limb or a
        flipped fold bit was stored silently.
@@ -123,14 +127,14 @@ been made yet.
        ``res(top[63:0]) + top[64] * (2^64 mod m)``, and the fold bit stored
        in two copies compared on use (Ulladulla-MAC specification, Checks
        and error injection).
-     - ``+test=config`` with injection bits 3 and 4, planned
+     - ``+test=config`` with injection bits 3 and 4, passes
    * - R2-2
      - The read-after-write hold compared only the destination window. A MAC
        reading the fold limb, or its continuation into the next slot, right
        after the MAC with fold read the old value.
      - medium
      - The hold compares global limb intervals, the fold limb included.
-     - ``+test=hazards``, planned
+     - ``+test=hazards``, passes
    * - R2-3
      - Reset could stop the frame that accepted L2 requests need to finish,
        and drop an acknowledged L2 write in the shared bank control.
@@ -138,4 +142,4 @@ been made yet.
      - The frame, bank channels and rotation network reset on the late L2
        reset, after the drain. Instructions are discarded by clearing their
        valid bits on the early reset. The minimum reset length is 8 edges.
-     - ``+test=reset``, planned
+     - ``+test=reset``, passes

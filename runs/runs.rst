@@ -1,0 +1,49 @@
+====
+Runs
+====
+
+One row for each run that reached a stage and decided something. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and 32 ps setup
+uncertainty; hold is at the fast corner with 8 ps. Before the clock tree,
+clocks are ideal and parasitics are placement estimates. Area is standard-cell
+area from the stage's report; the banks add 11,236 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - record
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - synth-1
+     - `first synthesis <synthesis-1.rst>`_
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5,554
+   * - place-1
+     - `placement, scan enable chain <place-1.rst>`_
+     - detailed placement
+     - -1,270.7
+     - -2,467,094
+     - -9.5
+     - not routed
+     - not routed
+     - 6,187
+   * - place-2
+     - `placement, scan enable chain <place-1.rst>`_
+     - detailed placement
+     - +53.8
+     - 0
+     - -9.2
+     - not routed
+     - not routed
+     - 6,187

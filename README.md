@@ -1,0 +1,54 @@
+# Ulladulla-MAC
+
+Ulladulla-MAC is the checked large-integer multiply-accumulate unit of a mainframe core. Each instruction computes
+`{high, low} = A * b + C + k`: a 256-bit multiplicand window and a 256-bit addend window from sixteen 256x64 SRAM banks,
+a 64-bit multiplier from the core and a 64-bit carry from one of eight checked carry registers. The low 256 bits go back
+to the banks and the high 64 bits to the carry register and the core. Residues modulo 7 and 15 check every result, carry
+register and fold. The block is flat in ASAP7, clocked at 937.5 MHz, with a 64 x 64 radix-4 Booth array that takes one
+limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit Montgomery multiply takes 8,200 cycles.
+
+![placed block](runs/placed.png)
+
+Placed block (run place-2): banks in grey along the north and south edges, cells in light grey, flops coloured by unit
+(red issue decoder, orange bank controller and L2 port, blue Booth array, green accumulator, purple residue check, brown
+carry registers).
+
+## Targets and results
+
+The design is **not signed off**: it has been taken through placement, and no routed layout exists yet.
+
+| target | limit | measured | run (commit) |
+| --- | --- | --- | --- |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +53.8 ps after placement, ideal clocks | place-2 (58985ac) |
+| hold at SS and FF | slack >= 0 | -9.2 ps at FF before hold repair | place-2 (58985ac), open |
+| latency, issue to carry | at most 12 cycles | 12 | bench `+test=latency` (cd357fb) |
+| dependent issue interval | at most 4 cycles | 4 | bench `+test=dependent` (cd357fb) |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200 | bench `+test=workload` (cd357fb) |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis | synth-1 (58985ac) |
+| SLVT share | at most 28% of cells | 25.5% after synthesis | synth-1 (58985ac) |
+| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% | place-2 (58985ac) |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | place-2 (58985ac) |
+| static IR drop | within 3% per rail | not measured | open |
+| scan | sixteen chains within 10% | flops replaced, chains not stitched | open |
+| sign-off | SIGNOFF PASS at both corners | not run on a layout | open |
+
+Run records are in [runs/](runs/runs.rst). Open items stand in `signoff/pending`.
+
+## Tests
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the reference model's tests, the testbench with coverage and mutants under sign-off, the formal proof of one
+limb's array and compression sum, the flow through placement with the floorplan check and its bad cases, and
+`signoff run --early` on the placed database. It needs the installed tools: `signoff` (the project's sign-off command),
+OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3, Verilator and Python 3.
+
+The block is flat, so flat timing across a hierarchy does not apply.
+
+## Documents
+
+- [Specification](doc/specification.rst): function, formats, memory map, pipeline, checks, floorplan and clocking.
+- [Interface](doc/interface.rst): ports, registers and port timing, and the outcome where requests meet.
+- [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
