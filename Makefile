@@ -109,7 +109,7 @@ early: $(BUILD)/placed.odb
 SIGNOFF_CORES ?= 6
 FORMAL_TASKS = cases recoding row placement levels compression extraction
 
-.PHONY: model function formal $(addprefix formal-,$(FORMAL_TASKS)) ci ci-checks
+.PHONY: model function formal $(addprefix formal-,$(FORMAL_TASKS)) ci checks-placed
 
 model:
 	python3 -m unittest discover -s tests -p 'test_model.py'
@@ -126,7 +126,13 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function formal ci-flow early
+CI_PARTS = model function formal ci-flow early checks-placed
+
+# The own checks that need no routed layout run on their bad cases against the
+# placed database; the rest need the final netlist (make checks).
+checks-placed:
+	$(MAKE) --no-print-directory scan-chains-bad four-state-bad vt-share-bad bus-plan-bad \
+	  SCAN_DB=$(BUILD)/placed.odb BUS_DB=$(BUILD)/placed.odb
 
 ci:
 	mkdir -p build/ci
@@ -145,8 +151,8 @@ ci-part-%:
 	$(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1
 	touch build/ci/$*.pass
 
-# The early run needs the placed database, so it waits for the flow.
-ci-part-early: ci-part-ci-flow
+# These need the placed database, so they wait for the flow.
+ci-part-early ci-part-checks-placed: ci-part-ci-flow
 
 clean:
 	rm -rf $(BUILD)

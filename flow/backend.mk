@@ -1,9 +1,56 @@
 # BACK END
+.PHONY: stitch cts route eco final gds views
+
 stitch: $(BUILD)/stitched.odb
 cts: $(BUILD)/cts.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+gds: $(BUILD)/final.gds
 
-$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl flow/backend.tcl $(STAGE_SCRIPTS)
+BACKEND_SCRIPTS = flow/backend.tcl $(STAGE_SCRIPTS)
+
+$(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/stitch.log
 
-$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl flow/backend.tcl $(STAGE_SCRIPTS)
+$(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
+
+# The detailed router takes 8 threads.
+$(BUILD)/routed.odb: NUM_CORES = 8
+$(BUILD)/routed.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+
+$(BUILD)/final.odb: $(BUILD)/routed.odb flow/eco.tcl $(BACKEND_SCRIPTS)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+
+$(BUILD)/final.def: $(BUILD)/final.odb
+
+# GDS
+# KLayout finds the LEF files named in its technology file relative to the
+# DEF, so the technology file is written beside the DEF.
+$(BUILD)/final.gds: $(BUILD)/final.def
+	export FLOW_HOME=$(FLOW_HOME) && . $(ORFS_VARS:.tcl=.sh) && \
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $$PLATFORM_DIR/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt \
+	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS \
+	  --reference-dir $(BUILD) && \
+	klayout -zz -rd design_name=$$DESIGN_NAME -rd in_def=$(BUILD)/final.def -rd in_files="$$GDS_FILES" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+# HAND-OFF VIEWS
+VIEWS = $(BUILD)/views
+VIEW_FILES = $(VIEWS)/ulladulla_slow.lib $(VIEWS)/ulladulla_fast.lib $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/ulladulla_slow.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
+
+$(VIEWS)/ulladulla_fast.lib: $(BUILD)/final.odb flow/views.tcl
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
+
+$(VIEWS)/%.sdc: $(BUILD)/final.odb flow/views_sdc.tcl $(STAGE_SCRIPTS)
+	SIGNOFF_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log

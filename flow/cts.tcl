@@ -15,7 +15,6 @@ clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable \
-  -balance_levels \
   -repair_clock_nets
 estimate_parasitics -placement
 legalize cts_tree
@@ -108,12 +107,7 @@ puts "CTS $moved outlying registers moved to a nearer leaf"
 proc clock_gate_of {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        set driver [$pin getInst]
-      }
-    }
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return ""
     }

@@ -20,6 +20,15 @@ area from the stage's report; the banks add 11,236 um2.
      - overflow
      - DRC
      - cell area (um2)
+   * - function-1
+     - `bench, coverage, mutants, proof <function-1.rst>`_
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - synth-1
      - `first synthesis <synthesis-1.rst>`_
      - synthesis
@@ -39,7 +48,7 @@ area from the stage's report; the banks add 11,236 um2.
      - not routed
      - 6,187
    * - place-2
-     - `placement, scan enable chain <place-1.rst>`_
+     - `placement, scan enable tree <place-1.rst>`__
      - detailed placement
      - +53.8
      - 0

@@ -1,9 +1,11 @@
-# Run as yosys -c. Writes one behavioural model for every cell of the
-# slow-corner Liberty files that the flow maps to.
-
+foreach name {FLOW_VARS MODELS_OUTPUT} {
+  if {![info exists ::env($name)]} {
+    error "cell models: $name is not set"
+  }
+}
 source $::env(FLOW_VARS)
-set output $::env(MODELS_OUTPUT)
 
+# LIBERTY
 set count 0
 foreach lib_file $::env(SLOW_LIB_FILES) {
   if {[string match *fakeram* [file tail $lib_file]]} {
@@ -19,7 +21,8 @@ if {$count == 0} {
   error "cell models: SLOW_LIB_FILES names no standard cell library"
 }
 
-# Liberty gives clock gates a statetable, which read_liberty skips. Their
+# MODELS
+# read_liberty skips the clock gates, whose Liberty has a statetable. Their
 # models are written by hand in clock_gate_cells.v.
-yosys write_verilog -noattr $output
-puts "cell models: $count libraries written to $output"
+yosys write_verilog -noattr $::env(MODELS_OUTPUT)
+puts "cell models: $count libraries written to $::env(MODELS_OUTPUT)"

@@ -70,8 +70,9 @@ module four_state;
   endfunction
 
   // RESET AND WATCH
-  // The outputs are read from the last reset edge on, at each falling edge.
-  // Status and code must also be zero, because no instruction was issued.
+  // The outputs are read at each falling edge, from the last edge with rst_n
+  // low (edge 0) on. Status and code must also be zero, because no
+  // instruction is issued.
   int unknown [OUTPUTS];
   int nonzero [OUTPUTS];
   int first_bad [OUTPUTS];
@@ -90,25 +91,23 @@ module four_state;
     end
 
     repeat (RESET_EDGES - 1) @(posedge clk);
-    for (int edge_count = -1; edge_count < WATCH_EDGES; edge_count++) begin
+    for (int edge_count = 0; edge_count <= WATCH_EDGES; edge_count++) begin
       @(posedge clk);
       @(negedge clk);
-      if (edge_count == -1) begin
-        rst_n = 1'b1;
-      end
       for (int i = 0; i < OUTPUTS; i++) begin
         value = sample(i);
         last_value[i] = value;
         if ($isunknown(value)) begin
           unknown[i]++;
-          first_bad[i] = (first_bad[i] < 0) ? edge_count + 1 : first_bad[i];
+          first_bad[i] = (first_bad[i] < 0) ? edge_count : first_bad[i];
         end else if (i >= 5 && value != 0) begin
           nonzero[i]++;
-          first_bad[i] = (first_bad[i] < 0) ? edge_count + 1 : first_bad[i];
+          first_bad[i] = (first_bad[i] < 0) ? edge_count : first_bad[i];
         end else if (value != 0 && first_high[i] < 0) begin
-          first_high[i] = edge_count + 1;
+          first_high[i] = edge_count;
         end
       end
+      rst_n = 1'b1;
     end
 
     failed = 0;
@@ -117,15 +116,15 @@ module four_state;
         if (first_high[i] < 0) begin
           $display("FOUR STATE %-18s known, low throughout", name[i]);
         end else begin
-          $display("FOUR STATE %-18s known, high from edge %0d after release", name[i], first_high[i]);
+          $display("FOUR STATE %-18s known, high from edge %0d", name[i], first_high[i]);
         end
       end else begin
         failed++;
-        $display("FOUR STATE %-18s FAIL: %0d unknown and %0d nonzero samples, first at edge %0d after release, last value %b",
+        $display("FOUR STATE %-18s FAIL: %0d unknown and %0d nonzero samples, first at edge %0d, last value %b",
                  name[i], unknown[i], nonzero[i], first_bad[i], last_value[i]);
       end
     end
-    $display("FOUR STATE reset low for %0d edges, outputs watched for %0d edges after release", RESET_EDGES, WATCH_EDGES);
+    $display("FOUR STATE rst_n low for %0d edges, outputs watched for %0d edges after", RESET_EDGES, WATCH_EDGES);
     if (failed != 0) begin
       $fatal(1, "FOUR STATE FAIL: %0d of %0d control outputs", failed, OUTPUTS);
     end

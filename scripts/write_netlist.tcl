@@ -12,8 +12,8 @@ read_db $::env(NETLIST_DB)
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    if {[string match CORE_SPACER [$master getType]] || [string match CORE_WELLTAP [$master getType]]
-        || [string match ENDCAP* [$master getType]]} {
+    set type [$master getType]
+    if {$type eq "CORE_SPACER" || $type eq "CORE_WELLTAP" || [string match ENDCAP* $type]} {
       lappend physical [$master getName]
     }
   }

@@ -1,0 +1,170 @@
+source flow/backend.tcl
+read_stage routed
+set ::clock_tree_built 1
+read_flow_constraints
+source $::env(FASTROUTE_TCL)
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# EXTRACTED PARASITICS
+# The kit has one set of extraction rules. The SPEF is read once for each
+# corner, since a single read leaves the fast corner's hold a few ps off.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+define_process_corner -ext_model_index 0 X
+read_extracted $build/eco_start.spef
+report_summary routed
+report_clock_tree routed
+
+# ECO DECISION
+set setup_slack [sta::worst_slack -scene slow -max]
+set hold_slack [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+if {$setup_slack < 0 || $hold_slack < 0} {
+  puts [format "ECO setup %.1f ps, hold %.1f ps: repairing" $setup_slack $hold_slack]
+
+  # Only new and resized cells may move, so that the rest of the routing holds.
+  set block [ord::get_db_block]
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -hold -hold_margin 5 -verbose
+
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  legalize eco
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  # The wires of every net that touches a new or resized cell are taken up,
+  # so that the router does not keep a stale path to a moved pin.
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO [llength $changed] cells added or resized, [dict size $nets] nets rerouted"
+  global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+  detailed_route \
+    -output_drc $build/reports/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose -report_file_name $build/reports/eco.check_placement.txt
+  global_connect
+  check_supply_pins
+} else {
+  puts [format "ECO setup %.1f ps, hold %.1f ps: nothing to repair" $setup_slack $hold_slack]
+}
+
+# CHAIN CHECK
+# Hold repair puts buffers on the scan paths. Each chain is traced again
+# through buffers and inverters, and must keep the order and the inversion
+# count that the stitch stage wrote.
+proc scan_successors {net} {
+  set found {}
+  set pending [list [list $net 0]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net inversions
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list [$bterm getName] $inversions]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list [$inst getName] $inversions]
+      } elseif {[regexp {^(BUF|INV|HB)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend pending [list [[$inst findITerm Y] getNet] [expr {$inversions + [string match INV* $master]}]]
+      }
+    }
+  }
+  return $found
+}
+
+set block [ord::get_db_block]
+set channel [open $build/scan_chains.txt]
+set chains {}
+while {[gets $channel line] >= 0} {
+  switch [lindex $line 0] {
+    chain {dict set chains [lindex $line 1] inversions [lindex $line 5]}
+    flop {dict lappend chains [lindex $line 1] flops [lindex $line 3]}
+  }
+}
+close $channel
+dict for {chain record} $chains {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set inversions 0
+  foreach flop [dict get $record flops] {
+    set next [lsearch -inline -index 0 [scan_successors $net] $flop]
+    if {$next eq ""} {
+      error "chain $chain no longer reaches $flop"
+    }
+    incr inversions [expr {[lindex $next 1] + 1}]
+    set net [[[$block findInst $flop] findITerm QN] getNet]
+  }
+  set port [lsearch -inline -index 0 [scan_successors $net] "scan_out\[$chain\]"]
+  if {$port eq ""} {
+    error "chain $chain no longer reaches scan_out\[$chain\]"
+  }
+  incr inversions [lindex $port 1]
+  if {$inversions != [dict get $record inversions]} {
+    error "chain $chain inverts $inversions times, scan_chains.txt says [dict get $record inversions]"
+  }
+}
+puts "ECO [dict size $chains] scan chains traced, order and inversions unchanged"
+
+# FINAL DATABASE
+# The database and the DEF are written before the closing extraction, which
+# drops the router's patches.
+write_db $build/final.odb
+write_def $build/final.def
+
+read_extracted $build/final.spef
+report_summary final
+report_clock_tree final
+set report $build/reports/final.paths.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report
+report_checks -path_delay min -scenes slow -group_path_count 10 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report
+report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew capacitance fanout} >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+puts [exec cat $report]
+report_design_area
