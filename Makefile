@@ -157,5 +157,13 @@ ci-part-early ci-part-checks-placed: ci-part-ci-flow
 clean:
 	rm -rf $(BUILD)
 
+# SIGN-OFF
+# Rebuilds every stage up to the GDS and the hand-off views, runs the whole
+# sign-off and then the project's own checks. It takes hours.
+.PHONY: signoff
+signoff: final views
+	signoff run signoff/ulladulla.toml -j 8
+	$(MAKE) --no-print-directory checks
+
 # LATER STAGES AND OWN CHECKS
 -include flow/backend.mk scripts/checks.mk

@@ -167,8 +167,10 @@ applies to instructions accepted while it is set.
    * - bit
      - effect
    * - 0
-     - The predicted result residue modulo 7 is wrong, so the result check
-       modulo 7 fails on every checked MAC.
+     - The predicted result residue modulo 7 is moved by 2, so the result
+       check modulo 7 fails on every checked MAC. A move of 1 would not do:
+       a planted carry register fault (bit 2) moves ``res(k)`` by 1 and could
+       cancel it.
    * - 1
      - The same modulo 15.
    * - 2
@@ -179,8 +181,8 @@ applies to instructions accepted while it is set.
        result checks, and a MAC with fold that reads it as the other register
        fails the fold check.
    * - 3
-     - The predicted fold residue is wrong, so the fold check fails on every
-       MAC with fold.
+     - The predicted fold residue is moved by 2, so the fold check fails on
+       every MAC with fold.
    * - 4
      - A MAC with fold writes the second copy of the fold bit inverted, so the
        next MAC with fold of that context fails the fold check.
@@ -451,9 +453,12 @@ Floorplan
 =========
 
 The core is a 1.5:1 rectangle, long side east-west, at 50% starting
-utilization. About 6,000 um2 of cells and 11,236 um2 of SRAM (sixteen
-16.72 x 42.0 um banks) need 34,472 um2 at 50%. At 1.5:1 that is 227.4 x
-151.6 um, so the core is 228 x 152 um. The outline is fixed at RTL freeze.
+utilization. The plan's 6,000 um2 of cells and 11,236 um2 of SRAM (sixteen
+16.72 x 42.0 um banks) need 34,472 um2 at 50%, which at 1.5:1 is about
+228 x 152 um. The floorplan stage derives the outline from the synthesised
+cell area instead: 5,554 um2 of cells give a core of 224.37 x 149.58 um
+(33,561 um2) inside a die of 228.69 x 153.90 um, with a 2.16 um margin for the
+pins. The outline is fixed at RTL freeze.
 
 The SRAM pins are on one vertical edge (M4), with the read data in the lower
 18 um. Banks 0 to 7 form a row along the north edge and banks 8 to 15 a row
@@ -464,11 +469,11 @@ east.
   placed R180 and MX. Each pair's pins face a shared channel of about 12 um,
   and the read pins of both rows face the middle band.
 * Eight banks and four channels take 8 x 16.72 + 4 x 12 = 181.8 um of each
-  row, which leaves about 46 um for spacing between the pairs and at the row
-  ends.
+  row, which leaves about 43 um. The pairs are spread evenly, 14.2 um apart,
+  and the end pairs stand against the west and east core edges.
 * The channels hold the bank registers and the hold buffers of the SRAM
   inputs.
-* The middle band is 152 - 2 x 42 = 68 um high. From west to east it holds
+* The middle band is 149.58 - 2 x 42 = 65.6 um high. From west to east it holds
   the control, the accumulator and checks, the array, the rotation network
   and the L2 port. The rotation network sits near the middle of the bank
   span.

@@ -25,3 +25,12 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan; the RTL ties scan_out low"
+
+# The SRAM view has no power tables worth the name, so each bank carries the
+# specification's estimate on top of its Liberty: 2.0 mW while accessed, 0.2 mW
+# idle. The workload (one Montgomery multiply) reads and writes every bank in
+# most 4-cycle frames, so every bank counts as accessed. The grid is fed at its
+# M9 supply pins, the block's own.
+[power]
+workload = "test=workload"
+macro_mw.fakeram_256x64 = 2.0
