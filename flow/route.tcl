@@ -56,7 +56,19 @@ if {[check_antennas -report_file $build/reports/drt_antennas.txt]} {
   detailed_route -output_drc $build/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
+write_db $build/route_unfilled.odb
+
 # FILL
+# The partial blockages over the bank channels only guide placement. Left in
+# place, they keep fill out of the channels and make check_placement read the
+# channel cells as off their rows, so they go before fill.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose -report_file_name $build/reports/route.check_placement.txt
 global_connect

@@ -56,3 +56,12 @@ area from the stage's report; the banks add 11,236 um2.
      - not routed
      - not routed
      - 6,187
+   * - route-1
+     - `clock tree and routing, stopped at the fill <route-1.rst>`_
+     - detailed routing, 0 router violations; stopped at the fill check
+     - +6.1 after the tree, +1.5 after global route
+     - 0
+     - +9.8 after the tree, -14.5 after global route
+     - 0
+     - 0 (router)
+     - not reported

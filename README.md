@@ -15,24 +15,27 @@ carry registers).
 
 ## Targets and results
 
-The design is **not signed off**: it has been taken through placement, and no routed layout exists yet.
+The design is **not signed off**. It has been placed, scan-stitched and clock-tree synthesised; the first routing run
+reached 0 router violations but stopped at the fill check before saving (run route-1), so no routed layout, GDS or
+whole sign-off run exists yet.
 
 | target | limit | measured | run (commit) |
 | --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +53.8 ps after placement, ideal clocks | place-2 (58985ac) |
-| hold at SS and FF | slack >= 0 | -9.2 ps at FF before hold repair | place-2 (58985ac), open |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +53.8 ps after placement (ideal clocks), +6.1 ps after the clock tree | place-2 (58985ac), route-1 |
+| hold at SS and FF | slack >= 0 | +14.5 ps at SS, +9.8 ps at FF after the clock tree | route-1, open until routed |
 | latency, issue to carry | at most 12 cycles | 12 | bench `+test=latency` (cd357fb) |
 | dependent issue interval | at most 4 cycles | 4 | bench `+test=dependent` (cd357fb) |
 | 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200 | bench `+test=workload` (cd357fb) |
 | size | about 50,000 cells (estimate) | 42,196 after synthesis | synth-1 (58985ac) |
-| SLVT share | at most 28% of cells | 25.5% after synthesis | synth-1 (58985ac) |
+| SLVT share | at most 28% of cells | 25.5% after synthesis, 17.8% after the clock tree | synth-1 (58985ac), route-1 |
 | floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% | place-2 (58985ac) |
 | sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | place-2 (58985ac) |
 | static IR drop | within 3% per rail | not measured | open |
-| scan | sixteen chains within 10% | flops replaced, chains not stitched | open |
+| scan | sixteen chains within 10% | sixteen chains of 276 and 277 flops | route-1 |
 | sign-off | SIGNOFF PASS at both corners | not run on a layout | open |
 
-Run records are in [runs/](runs/runs.rst). Open items stand in `signoff/pending`.
+Run records are in [runs/](runs/runs.rst); route-1 ran the back-end stages before their fill fix. Open items stand in
+`signoff/pending`. The RTL is not frozen yet: the routed run may still call for RTL changes.
 
 ## Tests
 
