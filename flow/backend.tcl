@@ -1,33 +1,5 @@
 source flow/setup.tcl
 
-# LEGALIZATION
-# The detailed placer reads a partial blockage as a full one and would evict the
-# bank registers from the channels between bank pairs. Those blockages are set
-# aside while it runs and put back after.
-proc legalize {stage} {
-  set block [ord::get_db_block]
-  set partial {}
-  foreach blockage [$block getBlockages] {
-    set density [$blockage getMaxDensity]
-    if {$density > 0 && $density < 100} {
-      set box [$blockage getBBox]
-      lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $density]
-      odb::dbBlockage_destroy $blockage
-    }
-  }
-  if {[catch {
-    detailed_placement
-    check_placement -verbose -report_file_name $::build/reports/$stage.check_placement.txt
-  } message]} {
-    write_db $::build/${stage}_failed.odb
-    error "detailed placement failed, see $::build/${stage}_failed.odb: $message"
-  }
-  foreach blockage $partial {
-    lassign $blockage x0 y0 x1 y1 density
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
-  }
-}
-
 # TIMING SUMMARY
 # Setup is judged at the slow corner, hold at both.
 proc report_summary {stage} {

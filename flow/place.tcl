@@ -20,30 +20,7 @@ repair_design
 global_connect
 
 # DETAILED PLACEMENT
-# The detailed placer takes a partial blockage for a full one and would evict
-# the bank registers from the channels. The channel blockages are set aside
-# while it runs and put back after.
-set block [ord::get_db_block]
-set partial {}
-foreach blockage [$block getBlockages] {
-  set density [$blockage getMaxDensity]
-  if {$density > 0 && $density < 100} {
-    set box [$blockage getBBox]
-    lappend partial [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $density]
-    odb::dbBlockage_destroy $blockage
-  }
-}
-if {[catch {
-  detailed_placement
-  check_placement -verbose -report_file_name $build/reports/check_placement.txt
-} message]} {
-  write_db $build/place_failed.odb
-  error "detailed placement failed, see $build/place_failed.odb: $message"
-}
-foreach blockage $partial {
-  lassign $blockage x0 y0 x1 y1 density
-  [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setMaxDensity $density
-}
+legalize place
 check_supply_pins
 estimate_parasitics -placement
 

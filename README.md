@@ -50,8 +50,18 @@ OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3, Verilato
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
+## Building
+
+`make place` runs synthesis and the project's own stages through placement under `build/flow/`. `make final` continues
+through scan stitching, the clock tree, routing and the ECO stage to `final.odb` and `final.gds`, and `make views`
+writes the hand-off views (abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and the SDC of each mode).
+`make signoff` rebuilds all of it from a clean checkout, runs the whole sign-off and then the project's own checks
+(`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). None of
+these has yet completed on a routed layout.
+
 ## Documents
 
 - [Specification](doc/specification.rst): function, formats, memory map, pipeline, checks, floorplan and clocking.
 - [Interface](doc/interface.rst): ports, registers and port timing, and the outcome where requests meet.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
+- [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the placed database for now.
