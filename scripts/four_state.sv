@@ -26,29 +26,7 @@ module four_state;
   logic [15:0]  scan_in = '0;
   logic [15:0]  scan_out;
 
-  ulladulla dut (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .issue_valid        (issue_valid),
-    .issue_ready        (issue_ready),
-    .issue_command      (issue_command),
-    .issue_multiplier   (issue_multiplier),
-    .result_valid       (result_valid),
-    .result_carry       (result_carry),
-    .result_status      (result_status),
-    .check_error        (check_error),
-    .check_code         (check_code),
-    .l2_request_valid   (l2_request_valid),
-    .l2_request_ready   (l2_request_ready),
-    .l2_request_write   (l2_request_write),
-    .l2_request_address (l2_request_address),
-    .l2_request_data    (l2_request_data),
-    .l2_response_valid  (l2_response_valid),
-    .l2_response_data   (l2_response_data),
-    .scan_enable        (scan_enable),
-    .scan_in            (scan_in),
-    .scan_out           (scan_out)
-  );
+  ulladulla dut (.*);
 
   always #5 clk = ~clk;
 
