@@ -26,6 +26,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after floorplan; the RTL ties scan_out low"
 
+[[allow]]
+what = "constant_output"
+names = ["result_status[2]", "result_status[3]"]
+reason = "status codes run 0 to 2; the port keeps the plan's four bits, whose top two stay 0"
+
 # The SRAM view has no power tables worth the name, so each bank carries the
 # specification's estimate on top of its Liberty: 2.0 mW while accessed, 0.2 mW
 # idle. The workload (one Montgomery multiply) reads and writes every bank in
