@@ -60,6 +60,7 @@ WNS is +53.8 ps and TNS 0. The worst functional path is the issue handshake
 fast corner on L2 inputs that go straight into flops; no hold repair runs
 before the clock tree. Core 224.37 x 149.58 um, die 228.69 x 153.90 um,
 utilization 50.0% at floorplan and 52.0% after placement. The picture of this
-placement is ``placed.png`` (grey: banks and cells; flops coloured by unit).
+placement is ``placed.png`` (grey: banks and cells; flops coloured by unit),
+drawn by ``make picture``.
 Not checked in this run: the clock tree, routing, hold after repair and
 power-grid DRC.

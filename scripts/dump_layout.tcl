@@ -1,5 +1,3 @@
-# Writes every placed instance and port of a database as tab-separated boxes in um,
-# for the layout picture. Usage: LAYOUT_DB=x.odb LAYOUT_TSV=y.tsv openroad -exit scripts/dump_layout.tcl
 read_db $::env(LAYOUT_DB)
 set block [ord::get_db_block]
 set scale [expr {double([$block getDbUnitsPerMicron])}]

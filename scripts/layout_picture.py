@@ -1,5 +1,3 @@
-"""Draws the placed block as a PNG from the boxes that scripts/dump_layout.tcl writes."""
-
 import argparse
 import os
 import sys
