@@ -29,6 +29,15 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - gatesim-1
+     - `gate-level simulation of the synthesized netlist <gatesim-1.rst>`_
+     - synthesized netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - synth-1
      - `first synthesis <synthesis-1.rst>`_
      - synthesis

@@ -32,6 +32,7 @@ whole sign-off run exists yet.
 | sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | place-2 (58985ac) |
 | static IR drop | within 3% per rail | not measured | open |
 | scan | sixteen chains within 10% | sixteen chains of 276 and 277 flops | route-1 |
+| gate-level simulation | every bench run, four starts | passes on the synthesized netlist; final netlist not built | gatesim-1 |
 | sign-off | SIGNOFF PASS at both corners | not run on a layout | open |
 
 Run records are in [runs/](runs/runs.rst); route-1 ran the back-end stages before their fill fix. Open items stand in
