@@ -18,7 +18,7 @@ BUS_SPEF ?= $(BUILD)/final.spef
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(ORFS_VARS) FLOW_BUILD=$(BUILD) DESIGN_NAME=ulladulla
 CHECK_OPENROAD = $(CHECK_ENV) openroad -no_init -no_splash -exit
 CELL_MODELS = $(CHECKS_BUILD)/cell_models.v scripts/clock_gate_cells.v scripts/fakeram_model.v
-VERILATOR_FLAGS = --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+VERILATOR_FLAGS = -Iscripts --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
 # $(call logged,command,log): runs the command into its log, prints the log and
 # keeps the command's status, so no pipe can hide a failure.
@@ -54,8 +54,8 @@ $(CHECKS_BUILD)/cell_models.v: $(ORFS_VARS) scripts/cell_models.tcl
 # SCAN SHIFT
 SCAN_SHIFT = $(CHECKS_BUILD)/scan_shift/scan_shift
 
-$(SCAN_SHIFT): scripts/scan_shift.sv $(NETLIST) $(CELL_MODELS)
-	verilator $(VERILATOR_FLAGS) --top-module scan_shift -Mdir $(@D) -o $(@F) $^ > $(@D).log 2>&1 \
+$(SCAN_SHIFT): scripts/scan_shift.sv scripts/netlist_ports.svh $(NETLIST) $(CELL_MODELS)
+	verilator $(VERILATOR_FLAGS) --top-module scan_shift -Mdir $(@D) -o $(@F) $(filter-out %.svh,$^) > $(@D).log 2>&1 \
 	  || { tail -20 $(@D).log; exit 1; }
 
 scan-shift: $(SCAN_SHIFT) $(SCAN_CHAINS)
@@ -65,14 +65,14 @@ scan-shift-bad: $(SCAN_SHIFT)
 	$(call rejects,tests/cases/scan_shift.txt,$(SCAN_SHIFT) +chains=tests/cases/scan_shift.txt)
 
 # FOUR-STATE RESET
-FOUR_STATE = iverilog -g2012 -s four_state -o
+FOUR_STATE = iverilog -g2012 -Iscripts -s four_state -o
 
-four-state: scripts/four_state.sv $(NETLIST) $(CELL_MODELS)
-	$(FOUR_STATE) $(CHECKS_BUILD)/four_state.vvp $^
+four-state: scripts/four_state.sv scripts/netlist_ports.svh $(NETLIST) $(CELL_MODELS)
+	$(FOUR_STATE) $(CHECKS_BUILD)/four_state.vvp $(filter-out %.svh,$^)
 	@$(call logged,vvp -n $(CHECKS_BUILD)/four_state.vvp,$(CHECKS_LOGS)/four_state.log)
 
-four-state-bad: scripts/four_state.sv tests/cases/four_state.v $(CELL_MODELS)
-	$(FOUR_STATE) $(CHECKS_BUILD)/four_state_bad.vvp $^
+four-state-bad: scripts/four_state.sv scripts/netlist_ports.svh tests/cases/four_state.v $(CELL_MODELS)
+	$(FOUR_STATE) $(CHECKS_BUILD)/four_state_bad.vvp $(filter-out %.svh,$^)
 	$(call rejects,tests/cases/four_state.v,vvp -n $(CHECKS_BUILD)/four_state_bad.vvp)
 
 # SCAN CHAINS
