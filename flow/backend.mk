@@ -16,8 +16,8 @@ $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl $(BACKEND_SCRIPT
 $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-# The detailed router takes 8 threads, in the ECO too.
-$(BUILD)/routed.odb $(BUILD)/final.odb: NUM_CORES = 8
+# The detailed router takes 12 threads, in the ECO too.
+$(BUILD)/routed.odb $(BUILD)/final.odb: NUM_CORES = 12
 $(BUILD)/routed.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 

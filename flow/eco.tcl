@@ -119,33 +119,37 @@ proc scan_successors {net} {
 }
 
 set block [ord::get_db_block]
+# Instance names keep their backslashes, so lines are split on spaces and not
+# read as Tcl lists.
 set channel [open $build/scan_chains.txt]
+set expected {}
 set chains {}
 while {[gets $channel line] >= 0} {
-  switch [lindex $line 0] {
-    chain {dict set chains [lindex $line 1] inversions [lindex $line 5]}
-    flop {dict lappend chains [lindex $line 1] flops [lindex $line 3]}
+  set fields [split $line " "]
+  switch [lindex $fields 0] {
+    chain {dict set expected [lindex $fields 1] [lindex $fields 5]}
+    flop {dict lappend chains [lindex $fields 1] [lindex $fields 3]}
   }
 }
 close $channel
-dict for {chain record} $chains {
+dict for {chain flops} $chains {
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set inversions 0
-  foreach flop [dict get $record flops] {
-    set next [lsearch -inline -index 0 [scan_successors $net] $flop]
+  foreach flop $flops {
+    set next [lsearch -exact -inline -index 0 [scan_successors $net] $flop]
     if {$next eq ""} {
       error "chain $chain no longer reaches $flop"
     }
     incr inversions [expr {[lindex $next 1] + 1}]
     set net [[[$block findInst $flop] findITerm QN] getNet]
   }
-  set port [lsearch -inline -index 0 [scan_successors $net] "scan_out\[$chain\]"]
+  set port [lsearch -exact -inline -index 0 [scan_successors $net] "scan_out\[$chain\]"]
   if {$port eq ""} {
     error "chain $chain no longer reaches scan_out\[$chain\]"
   }
   incr inversions [lindex $port 1]
-  if {$inversions != [dict get $record inversions]} {
-    error "chain $chain inverts $inversions times, scan_chains.txt says [dict get $record inversions]"
+  if {$inversions != [dict get $expected $chain]} {
+    error "chain $chain inverts $inversions times, scan_chains.txt says [dict get $expected $chain]"
   }
 }
 puts "ECO [dict size $chains] scan chains traced, order and inversions unchanged"
