@@ -158,12 +158,12 @@ clean:
 	rm -rf $(BUILD)
 
 # LAYOUT PICTURE
-# runs/placed.png is drawn from the placed database by these two scripts.
+# runs/layout.png is drawn from the final database by these two scripts.
 PYTHON_EXE ?= /opt/eda/bin/python3
 .PHONY: picture
-picture: $(BUILD)/placed.odb
-	LAYOUT_DB=$< LAYOUT_TSV=$(BUILD)/placed.tsv openroad -no_init -no_splash -exit scripts/dump_layout.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/placed.tsv runs/placed.png --width 600
+picture: $(BUILD)/final.odb
+	LAYOUT_DB=$< LAYOUT_TSV=$(BUILD)/layout.tsv openroad -no_init -no_splash -exit scripts/dump_layout.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.tsv runs/layout.png --width 600
 
 # SIGN-OFF
 # Rebuilds every stage up to the GDS and the hand-off views, runs the whole

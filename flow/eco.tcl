@@ -9,16 +9,15 @@ set_routing_layers \
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules. The SPEF is read once for each
-# corner, since a single read leaves the fast corner's hold a few ps off.
+# corner, since a single read leaves the fast corner's hold a few ps off. The
+# routed SPEF comes from its own session, because extraction here would drop
+# the router's patches before the database is written.
 proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
 }
-define_process_corner -ext_model_index 0 X
-read_extracted $build/eco_start.spef
+read_extracted $build/routed.spef
 report_summary routed
 report_clock_tree routed
 
@@ -160,6 +159,9 @@ puts "ECO [dict size $chains] scan chains traced, order and inversions unchanged
 write_db $build/final.odb
 write_def $build/final.def
 
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $build/final.spef
 read_extracted $build/final.spef
 report_summary final
 report_clock_tree final

@@ -19,9 +19,11 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# The stack from M5 to M8 gets a cut pitch of 78 nm: the default arrays put
-# the M6 to M7 cuts 34 nm apart, and the kit's V6 spacing rule wants 45.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# The stack from M5 to M8 gets a cut pitch of 78 nm, since the default arrays
+# put the M6 to M7 cuts 34 nm apart and the kit's V6 spacing wants 45. It is
+# held to five rows, so that its M6 landing stays under the 640 nm width limit
+# of M6 across its routing direction and the V7 cuts are enclosed at both ends.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 5
 
 # Default via arrays between M8 and M9 break the kit's spacing, hence the pitch.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -15,7 +15,11 @@ set_max_fanout 32 [current_design]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # REPAIR
+# Every input port drives one buffer, so that the block presents one known pin
+# load at its edge. Scan inputs have no loads until the chains are stitched and
+# stay unbuffered.
 estimate_parasitics -placement
+buffer_ports -inputs
 repair_design
 global_connect
 

@@ -74,3 +74,30 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 (router)
      - not reported
+   * - place-3
+     - `the whole back end <route-2.rst>`_
+     - detailed placement (grid stack vias at a 78 nm pitch)
+     - +53.8
+     - 0
+     - -9.2
+     - not routed
+     - not routed
+     - 6,187
+   * - route-2
+     - `the whole back end <route-2.rst>`_
+     - GDS, views and own checks
+     - +10.3
+     - 0
+     - +1.3 (fast), +2.8 (slow)
+     - 0
+     - 0 (router)
+     - 6,446
+   * - signoff-1
+     - `first whole sign-off run <signoff-1.rst>`_
+     - sign-off of route-2: SIGNOFF FAIL
+     - +10.3 (SS)
+     - 0
+     - +0.9 (TT), +1.3 (FF), +2.8 (SS)
+     - 0
+     - 21,685 judged markers, 23,155 routing faults
+     - 6,446
