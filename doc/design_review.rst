@@ -6,9 +6,8 @@ Before design work started, the plan was reviewed by reviewers who had no
 part in it and read only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show, each with its
 failing case. The R2 rows come from a second review of the revised plan. Every
-fix below is part of the specification. A test or run marked planned has not
-been made yet; "passes" refers to the testbench run under sign-off and the
-proof at the commit that the runs record names.
+fix below is part of the specification. "Passes" refers to the testbench run
+under sign-off and the proof at the commit that the runs record names.
 
 .. list-table::
    :header-rows: 1
@@ -101,8 +100,9 @@ proof at the commit that the runs record names.
      - medium
      - Each bank gate drives the pin through a clock buffer, balanced by the
        tree builder.
-     - sign-off clocks and electrical checks at every corner, planned (needs
-       the clock tree)
+     - sign-off clocks and electrical checks at every corner on the routed
+       layout: worst clock-pin slew 29.2 ps at TT, no slew or capacitance
+       over its limit at SS, TT or FF (run signoff-1), passes
    * - DR10
      - With L2 reads streaming on phase 1, a lone instruction restarted the
        frame and put its A read on an L2 edge. One of them had to yield, 3
@@ -118,7 +118,8 @@ proof at the commit that the runs record names.
      - low
      - The south row is placed as R180 and MX pairs.
      - CI floorplan check (orientations), passes and fails on a case with a
-       wrong orientation. Bus plan routed length, planned (needs routing)
+       wrong orientation. Bus plan on the routed layout: bank read data
+       19.3 to 192.5 um, worst slack +143.1 ps at SS (run route-2)
    * - R2-1
      - No residue check covered the fold sum, so a wrong top limb or a
        flipped fold bit was stored silently.

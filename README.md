@@ -7,36 +7,51 @@ to the banks and the high 64 bits to the carry register and the core. Residues m
 register and fold. The block is flat in ASAP7, clocked at 937.5 MHz, with a 64 x 64 radix-4 Booth array that takes one
 limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit Montgomery multiply takes 8,200 cycles.
 
-![placed block](runs/placed.png)
+![layout](runs/layout.png)
 
-Placed block (run place-2): banks in grey along the north and south edges, cells in light grey, flops coloured by unit
-(red issue decoder, orange bank controller and L2 port, blue Booth array, green accumulator, purple residue check, brown
-carry registers).
+Final layout (run route-2): banks in dark grey along the north and south edges, cells in light grey, flops coloured by
+unit (red issue decoder, orange bank controller and L2 port, blue Booth array, green accumulator, purple residue check,
+brown carry registers).
 
 ## Targets and results
 
-The design is **not signed off**. It has been placed, scan-stitched and clock-tree synthesised; the first routing run
-reached 0 router violations but stopped at the fill check before saving (run route-1), so no routed layout, GDS or
-whole sign-off run exists yet.
+The design is **not signed off**. The first whole sign-off run (signoff-1, on the GDS of run route-2) met every timing,
+clock, power and function target, and failed on routing rules, DRC, the GDS against the database and six unbuffered
+ports. The causes are found and fixed in the scripts (run record signoff-1); run route-3 rebuilds the layout with them.
 
-| target | limit | measured | run (commit) |
+| target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +53.8 ps after placement (ideal clocks), +6.1 ps after the clock tree | place-2 (58985ac), route-1 |
-| hold at SS and FF | slack >= 0 | +14.5 ps at SS, +9.8 ps at FF after the clock tree | route-1, open until routed |
-| latency, issue to carry | at most 12 cycles | 12 | bench `+test=latency` (cd357fb) |
-| dependent issue interval | at most 4 cycles | 4 | bench `+test=dependent` (cd357fb) |
-| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200 | bench `+test=workload` (cd357fb) |
-| size | about 50,000 cells (estimate) | 42,196 after synthesis | synth-1 (58985ac) |
-| SLVT share | at most 28% of cells | 25.5% after synthesis, 17.8% after the clock tree | synth-1 (58985ac), route-1 |
-| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% | place-2 (58985ac) |
-| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | place-2 (58985ac) |
-| static IR drop | within 3% per rail | not measured | open |
-| scan | sixteen chains within 10% | sixteen chains of 276 and 277 flops | route-1 |
-| gate-level simulation | every bench run, four starts | passes on the synthesized netlist; final netlist not built | gatesim-1 |
-| sign-off | SIGNOFF PASS at both corners | not run on a layout | open |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +10.3 ps | signoff-1 |
+| hold at SS and FF | slack >= 0 | +2.8 ps at SS, +1.3 ps at FF (+0.9 ps at TT) | signoff-1 |
+| port registers | within sign-off's skew window | 22.8 ps from the mean arrival (window 53.3 ps) | signoff-1 |
+| clock-pin slew | at most 60 ps at TT | 29.2 ps | signoff-1 |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-1 (bench, gatesim) |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-1 (bench, gatesim) |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-1 (bench, gatesim) |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,244 placed | synth-1, signoff-1 |
+| SLVT share | at most 28% of cells | 17.6% | route-2 (`make checks`) |
+| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% at the floorplan, 53.2% final | signoff-1 |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-1 |
+| static IR drop | within 3% per rail | 0.89% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-1 |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops, flushed through the final netlist | route-2 (`make checks`) |
+| DRC and LVS | no class beyond a stock block's | fail: lost router patches, grid stack vias, 7 wire ends missing from the GDS | signoff-1 |
+| sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | signoff-1 |
 
-Run records are in [runs/](runs/runs.rst); route-1 ran the back-end stages before their fill fix. Open items stand in
-`signoff/pending`. The RTL is not frozen yet: the routed run may still call for RTL changes.
+Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-1). Slack through the
+banks, power and IR drop rest on the fakeram model and are estimates. The die outline is 228.690 x 153.900 um
+(35,195.4 um2). Run records are in [runs/](runs/runs.rst), and open items stand in `signoff/pending`.
+
+The block is flat, so flat timing across a hierarchy does not apply.
+
+## RTL freeze
+
+The RTL is frozen at commit 58985ac: `rtl/`, `design.json` and the clock and port plan as every run since synth-1
+used them. The first whole sign-off run called for no RTL change. After freeze, an RTL change needs a reason from a
+report, a review or a failing test. Coverage (90% of lines and branches) runs in CI from freeze on and stands at 100%.
+
+One mutant survives: the addend read enable of the bank controller stuck at 1 (`rtl/bank_controller.sv`, line 161). It
+adds bank reads whose data no port uses, so no test at the ports can see it; sign-off's rule for unused RAM reads did
+not settle it. The mutant bars pass (30 of 30, 19 of 20).
 
 ## Tests
 
@@ -49,20 +64,24 @@ limb's array and compression sum, the flow through placement with the floorplan 
 `signoff run --early` on the placed database. It needs the installed tools: `signoff` (the project's sign-off command),
 OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3, Verilator and Python 3.
 
-The block is flat, so flat timing across a hierarchy does not apply.
-
 ## Building
 
 `make place` runs synthesis and the project's own stages through placement under `build/flow/`. `make final` continues
 through scan stitching, the clock tree, routing and the ECO stage to `final.odb` and `final.gds`, and `make views`
 writes the hand-off views (abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and the SDC of each mode).
 `make signoff` rebuilds all of it from a clean checkout, runs the whole sign-off and then the project's own checks
-(`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). None of
-these has yet completed on a routed layout.
+(`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). Run
+route-2 went through all of these stages to the GDS, the views and the own checks, and signoff-1 is the whole sign-off
+run on its layout.
+
+The hand-off views land in `build/flow/views/`: `ulladulla.lef`, `ulladulla_slow.lib` and `ulladulla_fast.lib` (each
+written in a session of its own corner, with the port budgets of the functional mode), `ulladulla.v` (the
+scan-inserted netlist), the SPEF of each corner and `func.sdc` and `shift.sdc`. The GDS is `build/flow/final.gds`, in
+which the fakeram banks are empty cells to be replaced by the memory views at chip level.
 
 ## Documents
 
 - [Specification](doc/specification.rst): function, formats, memory map, pipeline, checks, floorplan and clocking.
 - [Interface](doc/interface.rst): ports, registers and port timing, and the outcome where requests meet.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
-- [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the placed database for now.
+- [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the routed database by `make bus-plan`.
