@@ -24,8 +24,10 @@ report_clock_tree routed
 # ECO DECISION
 set setup_slack [sta::worst_slack -scene slow -max]
 set hold_slack [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
-if {$setup_slack < 0 || $hold_slack < 0} {
-  puts [format "ECO setup %.1f ps, hold %.1f ps: repairing" $setup_slack $hold_slack]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+  puts [format "ECO setup %.1f ps, hold %.1f ps, %d slew and capacitance misses: repairing" \
+    $setup_slack $hold_slack $electrical]
 
   # Only new and resized cells may move, so that the rest of the routing holds.
   set block [ord::get_db_block]
@@ -35,6 +37,7 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin 0 -verbose
   repair_timing -hold -hold_margin 5 -verbose
 
@@ -83,7 +86,8 @@ if {$setup_slack < 0 || $hold_slack < 0} {
   global_connect
   check_supply_pins
 } else {
-  puts [format "ECO setup %.1f ps, hold %.1f ps: nothing to repair" $setup_slack $hold_slack]
+  puts [format "ECO setup %.1f ps, hold %.1f ps, no slew or capacitance miss: nothing to repair" \
+    $setup_slack $hold_slack]
 }
 
 # CHAIN CHECK

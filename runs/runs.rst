@@ -101,3 +101,21 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 21,685 judged markers, 23,155 routing faults
      - 6,446
+   * - route-3
+     - `the fixes of signoff-1 <route-3.rst>`_
+     - GDS, views and own checks (place-4 with input buffers)
+     - +20.2
+     - 0
+     - +2.7 (fast), +3.4 (slow)
+     - 0
+     - 0 (router)
+     - 6,458
+   * - signoff-2
+     - `sign-off of route-3 <route-3.rst>`__
+     - sign-off of route-3: SIGNOFF FAIL (5 slew misses at SS)
+     - +10.4 (SS)
+     - 0
+     - +1.4 (TT), +2.7 (FF), +3.4 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,458

@@ -9,44 +9,47 @@ limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit M
 
 ![layout](runs/layout.png)
 
-Final layout (run route-2): banks in dark grey along the north and south edges, cells in light grey, flops coloured by
+Final layout (run route-3): banks in dark grey along the north and south edges, cells in light grey, flops coloured by
 unit (red issue decoder, orange bank controller and L2 port, blue Booth array, green accumulator, purple residue check,
 brown carry registers).
 
 ## Targets and results
 
-The design is **not signed off**. The first whole sign-off run (signoff-1, on the GDS of run route-2) met every timing,
-clock, power and function target, and failed on routing rules, DRC, the GDS against the database and six unbuffered
-ports. The causes are found and fixed in the scripts (run record signoff-1); run route-3 rebuilds the layout with them.
+The design is **not signed off**. The second whole sign-off run (signoff-2, on the GDS of run route-3) passed 24 checks,
+routing, DRC and LVS among them, and missed one: five pins over the 320 ps slew limit at the slow corner. The ECO
+stage now repairs such misses; its run (eco-1) and the sign-off after it are recorded in runs/.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +10.3 ps | signoff-1 |
-| hold at SS and FF | slack >= 0 | +2.8 ps at SS, +1.3 ps at FF (+0.9 ps at TT) | signoff-1 |
-| port registers | within sign-off's skew window | 22.8 ps from the mean arrival (window 53.3 ps) | signoff-1 |
-| clock-pin slew | at most 60 ps at TT | 29.2 ps | signoff-1 |
-| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-1 (bench, gatesim) |
-| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-1 (bench, gatesim) |
-| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-1 (bench, gatesim) |
-| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,244 placed | synth-1, signoff-1 |
-| SLVT share | at most 28% of cells | 17.6% | route-2 (`make checks`) |
-| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% at the floorplan, 53.2% final | signoff-1 |
-| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-1 |
-| static IR drop | within 3% per rail | 0.89% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-1 |
-| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops, flushed through the final netlist | route-2 (`make checks`) |
-| DRC and LVS | no class beyond a stock block's | fail: lost router patches, grid stack vias, 7 wire ends missing from the GDS | signoff-1 |
-| sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL | signoff-1 |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +10.4 ps | signoff-2 |
+| hold at SS and FF | slack >= 0 | +3.4 ps at SS, +2.7 ps at FF (+1.4 ps at TT) | signoff-2 |
+| port registers | within sign-off's skew window | 26.0 ps from the mean arrival (window 53.3 ps) | signoff-2 |
+| clock-pin slew | at most 60 ps at TT | 28.0 ps | signoff-2 |
+| slew and capacitance | Liberty limits, every corner | 5 pins over 320 ps at SS (worst 334.5 ps) | signoff-2 |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-2 (bench, gatesim) |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-2 (bench, gatesim) |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-2 (bench, gatesim) |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,405 placed | synth-1, signoff-2 |
+| SLVT share | at most 28% of cells | 17.6% | route-3 (`make checks`) |
+| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% at the floorplan, 53.2% final | signoff-2 |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-2 |
+| static IR drop | within 3% per rail | 1.13% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-2 |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops, flushed through the final netlist | route-3 (`make checks`) |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on 74 of 368 windows, LVS clean | signoff-2 |
+| sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL (slew at SS) | signoff-2 |
 
-Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-1). Slack through the
-banks, power and IR drop rest on the fakeram model and are estimates. The die outline is 228.690 x 153.900 um
-(35,195.4 um2). Run records are in [runs/](runs/runs.rst), and open items stand in `signoff/pending`.
+Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-2). Slack through the
+banks, power and IR drop rest on the fakeram model and are estimates. The DRC deck ran on 74 of the die's 368 windows of
+10 um, as sign-off draws them, and 22,563 markers in 15 rules that stock blocks break too were not judged. The die
+outline is 228.690 x 153.900 um (35,195.4 um2). Run records are in [runs/](runs/runs.rst), and open items stand in
+`signoff/pending`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
 The RTL is frozen at commit 58985ac: `rtl/`, `design.json` and the clock and port plan as every run since synth-1
-used them. The first whole sign-off run called for no RTL change. After freeze, an RTL change needs a reason from a
+used them. The sign-off runs called for no RTL change. After freeze, an RTL change needs a reason from a
 report, a review or a failing test. Coverage (90% of lines and branches) runs in CI from freeze on and stands at 100%.
 
 One mutant survives: the addend read enable of the bank controller stuck at 1 (`rtl/bank_controller.sv`, line 161). It
@@ -70,9 +73,9 @@ OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3, Verilato
 through scan stitching, the clock tree, routing and the ECO stage to `final.odb` and `final.gds`, and `make views`
 writes the hand-off views (abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and the SDC of each mode).
 `make signoff` rebuilds all of it from a clean checkout, runs the whole sign-off and then the project's own checks
-(`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). Run
-route-2 went through all of these stages to the GDS, the views and the own checks, and signoff-1 is the whole sign-off
-run on its layout.
+(`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). Runs
+route-2 and route-3 went through all of these stages to the GDS, the views and the own checks, and signoff-1 and
+signoff-2 are the whole sign-off runs on their layouts.
 
 The hand-off views land in `build/flow/views/`: `ulladulla.lef`, `ulladulla_slow.lib` and `ulladulla_fast.lib` (each
 written in a session of its own corner, with the port budgets of the functional mode), `ulladulla.v` (the
