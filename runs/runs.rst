@@ -119,3 +119,30 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (74 of 368 windows), 0 routing faults
      - 6,458
+   * - eco-1
+     - `slew repair on route-3 <eco-1.rst>`_
+     - ECO stage, GDS, views and own checks
+     - +20.1
+     - 0
+     - +5.6 (fast), +17.7 (slow)
+     - 0
+     - 0 (router)
+     - 6,459
+   * - signoff-3
+     - `sign-off of eco-1 <signoff-3.rst>`_
+     - sign-off of eco-1: every check passed, SIGNOFF FAIL on a stale pending row
+     - +11.0 (SS)
+     - 0
+     - +8.9 (TT), +5.6 (FF), +17.7 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,459
+   * - signoff-4
+     - `sign-off of eco-1 <signoff-3.rst>`__
+     - sign-off of eco-1 with an empty pending list: SIGNOFF PASS
+     - +11.0 (SS)
+     - 0
+     - +8.9 (TT), +5.6 (FF), +17.7 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,459

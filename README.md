@@ -9,40 +9,38 @@ limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit M
 
 ![layout](runs/layout.png)
 
-Final layout (run route-3): banks in dark grey along the north and south edges, cells in light grey, flops coloured by
+Final layout (run eco-1): banks in dark grey along the north and south edges, cells in light grey, flops coloured by
 unit (red issue decoder, orange bank controller and L2 port, blue Booth array, green accumulator, purple residue check,
 brown carry registers).
 
 ## Targets and results
 
-The design is **not signed off**. The second whole sign-off run (signoff-2, on the GDS of run route-3) passed 24 checks,
-routing, DRC and LVS among them, and missed one: five pins over the 320 ps slew limit at the slow corner. The ECO
-stage now repairs such misses; its run (eco-1) and the sign-off after it are recorded in runs/.
+Run signoff-4, the whole sign-off on the GDS of run eco-1 with an empty pending list, ended in **SIGNOFF PASS**, and
+the project's own checks (`make checks`) passed on the same layout. The DRC deck ran on 74 of the die's 368 windows of
+10 um, as sign-off draws them, and 22,590 markers in 15 rules that stock blocks break too were not judged. The banks
+are fakeram black boxes with typical-only timing, so slack through them, power and IR drop are estimates.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +10.4 ps | signoff-2 |
-| hold at SS and FF | slack >= 0 | +3.4 ps at SS, +2.7 ps at FF (+1.4 ps at TT) | signoff-2 |
-| port registers | within sign-off's skew window | 26.0 ps from the mean arrival (window 53.3 ps) | signoff-2 |
-| clock-pin slew | at most 60 ps at TT | 28.0 ps | signoff-2 |
-| slew and capacitance | Liberty limits, every corner | 5 pins over 320 ps at SS (worst 334.5 ps) | signoff-2 |
-| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-2 (bench, gatesim) |
-| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-2 (bench, gatesim) |
-| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-2 (bench, gatesim) |
-| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,405 placed | synth-1, signoff-2 |
-| SLVT share | at most 28% of cells | 17.6% | route-3 (`make checks`) |
-| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% at the floorplan, 53.2% final | signoff-2 |
-| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-2 |
-| static IR drop | within 3% per rail | 1.13% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-2 |
-| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops, flushed through the final netlist | route-3 (`make checks`) |
-| DRC and LVS | no class beyond a stock block's | 0 judged markers on 74 of 368 windows, LVS clean | signoff-2 |
-| sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL (slew at SS) | signoff-2 |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +11.0 ps | signoff-3 |
+| hold at SS and FF | slack >= 0 | +17.7 ps at SS, +5.6 ps at FF (+8.9 ps at TT) | signoff-3 |
+| port registers | within sign-off's skew window | 26.5 ps from the mean arrival (window 53.3 ps) | signoff-3 |
+| clock-pin slew | at most 60 ps at TT | 28.0 ps | signoff-3 |
+| slew and capacitance | Liberty limits, every corner | none over (worst slew 309.5 ps at SS, limit 320 ps) | signoff-3 |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-3 (bench, gatesim) |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-3 (bench, gatesim) |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-3 (bench, gatesim) |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,416 placed | synth-1, signoff-3 |
+| SLVT share | at most 28% of cells | 17.6% | eco-1 (`make checks`) |
+| floorplan | 1.5:1, 50% starting utilization | core 224.37 x 149.58 um, 50.0% at the floorplan, 53.2% final | signoff-3 |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-3 |
+| static IR drop | within 3% per rail | 1.13% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-3 |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops, flushed through the final netlist | eco-1 (`make checks`) |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on 74 of 368 windows, LVS clean | signoff-3 |
+| sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS | signoff-4 |
 
-Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-2). Slack through the
-banks, power and IR drop rest on the fakeram model and are estimates. The DRC deck ran on 74 of the die's 368 windows of
-10 um, as sign-off draws them, and 22,563 markers in 15 rules that stock blocks break too were not judged. The die
-outline is 228.690 x 153.900 um (35,195.4 um2). Run records are in [runs/](runs/runs.rst), and open items stand in
-`signoff/pending`.
+Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-3). The die outline
+is 228.690 x 153.900 um (35,195.4 um2). Run records are in [runs/](runs/runs.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
@@ -74,8 +72,8 @@ through scan stitching, the clock tree, routing and the ECO stage to `final.odb`
 writes the hand-off views (abstract LEF, Liberty for the slow and fast corners, netlist, SPEF and the SDC of each mode).
 `make signoff` rebuilds all of it from a clean checkout, runs the whole sign-off and then the project's own checks
 (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and the bus plan). Runs
-route-2 and route-3 went through all of these stages to the GDS, the views and the own checks, and signoff-1 and
-signoff-2 are the whole sign-off runs on their layouts.
+route-2, route-3 and eco-1 went through these stages to the GDS, the views and the own checks; signoff-1 to signoff-4
+are the whole sign-off runs on their layouts.
 
 The hand-off views land in `build/flow/views/`: `ulladulla.lef`, `ulladulla_slow.lib` and `ulladulla_fast.lib` (each
 written in a session of its own corner, with the port budgets of the functional mode), `ulladulla.v` (the
