@@ -48,6 +48,14 @@ check compares with signoff-3.
      - 47,405 / 6,458
      - 47,416 / 6,459
 
+Signoff-4 ended as follows, with every figure above the same as in
+signoff-3:
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ulladulla: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 What these runs leave out or estimate, as the command notes it: the DRC deck
 ran on 74 of the die's 368 windows of 10 um, and 22,590 markers in 15 rules
 that stock blocks break too were not judged. The banks are fakeram black boxes
