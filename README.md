@@ -40,7 +40,8 @@ are fakeram black boxes with typical-only timing, so slack through them, power a
 | sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS | signoff-4 |
 
 Power on the Montgomery workload is 61.4 mW at TT, 41.6 mW of it the banks' estimate (run signoff-3). The die outline
-is 228.690 x 153.900 um (35,195.4 um2). Run records are in [runs/](runs/runs.rst).
+is 228.690 x 153.900 um (35,195.4 um2). The flow's own stages time only the slow and fast corners, so the typical
+corner's hold margin (+8.9 ps) is seen at sign-off alone. Run records are in [runs/](runs/runs.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
