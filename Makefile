@@ -5,7 +5,10 @@ SHELL = /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD ?= build/flow
-NUM_CORES ?= 4
+
+# Every stage runs at one thread count, in CI and in the full build alike, so
+# that a stage repeats exactly.
+NUM_CORES = 12
 
 # ORFS SYNTHESIS
 ORFS_WORK = $(abspath $(BUILD))/orfs
@@ -23,7 +26,7 @@ CONSTRAINTS = $(wildcard constraints/*.sdc)
 OPENROAD = FLOW_BUILD=$(BUILD) FLOW_VARS=$(ORFS_VARS) openroad -threads $(NUM_CORES) -no_init -no_splash -exit
 STAGE_SCRIPTS = flow/setup.tcl $(CONSTRAINTS)
 
-.PHONY: synth synth-modules floorplan macros pins pdn scan place ci-flow check-floorplan check-cases early clean
+.PHONY: synth synth-modules floorplan macros pins pdn scan global place ci-flow check-floorplan check-cases early clean
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -31,6 +34,7 @@ macros: $(BUILD)/macros.odb
 pins: $(BUILD)/pins.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
 
 $(ORFS_VARS): flow/config.mk
@@ -66,8 +70,11 @@ $(BUILD)/pdn.odb: $(BUILD)/pins.odb flow/pdn.tcl $(STAGE_SCRIPTS)
 $(BUILD)/scan.odb: $(BUILD)/pdn.odb flow/scan_replace.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(BUILD)/logs/scan.log
 
-$(BUILD)/placed.odb: $(BUILD)/scan.odb flow/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/global.odb: $(BUILD)/scan.odb flow/place.tcl $(STAGE_SCRIPTS)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/place.log
+
+$(BUILD)/placed.odb: $(BUILD)/global.odb flow/spares.tcl $(STAGE_SCRIPTS)
+	$(OPENROAD) flow/spares.tcl 2>&1 | tee $(BUILD)/logs/spares.log
 
 $(BUILD)/logs:
 	mkdir -p $@
@@ -80,26 +87,29 @@ check-floorplan: $(BUILD)/placed.odb
 
 # Each case damages a copy of the placed design. Either a flow check in the case
 # itself or the floorplan check on its database must fail with the line the case
-# expects.
-check-cases: $(BUILD)/placed.odb
-	mkdir -p $(BUILD)/cases
-	for case in tests/cases/*.tcl; do \
-	  name=$$(basename $$case .tcl); \
-	  log=$(BUILD)/logs/case_$$name.log; \
-	  output=$(BUILD)/cases/$$name.odb; \
-	  expected=$$(sed -n 's/^# expect: //p' $$case); \
-	  rm -f $$output; \
-	  if CASE_INPUT=$< CASE_OUTPUT=$$output $(OPENROAD) $$case > $$log 2>&1; then \
-	    if [ ! -f $$output ]; then echo "$$name: the flow check passed a bad design"; exit 1; fi; \
-	    if CHECK_DB=$$output $(CHECK) >> $$log 2>&1; then \
-	      echo "$$name: the floorplan check passed a bad floorplan"; exit 1; \
-	    fi; \
-	  fi; \
-	  grep -qF -- "$$expected" $$log || { echo "$$name: failed without '$$expected', see $$log"; exit 1; }; \
-	  echo "$$name: rejected as expected ($$expected)"; \
-	done
+# expects. The cases run side by side.
+CASES = $(basename $(notdir $(wildcard tests/cases/*.tcl)))
 
-ci-flow: place check-floorplan check-cases
+.PHONY: $(addprefix case-,$(CASES))
+check-cases: $(addprefix case-,$(CASES))
+
+$(addprefix case-,$(CASES)): case-%: $(BUILD)/placed.odb
+	@mkdir -p $(BUILD)/cases
+	@log=$(BUILD)/logs/case_$*.log; \
+	output=$(BUILD)/cases/$*.odb; \
+	expected=$$(sed -n 's/^# expect: //p' tests/cases/$*.tcl); \
+	rm -f $$output; \
+	if CASE_INPUT=$< CASE_OUTPUT=$$output $(OPENROAD) tests/cases/$*.tcl > $$log 2>&1; then \
+	  if [ ! -f $$output ]; then echo "$*: the flow check passed a bad design"; exit 1; fi; \
+	  if CHECK_DB=$$output $(CHECK) >> $$log 2>&1; then \
+	    echo "$*: the floorplan check passed a bad floorplan"; exit 1; \
+	  fi; \
+	fi; \
+	grep -qF -- "$$expected" $$log || { echo "$*: failed without '$$expected', see $$log"; exit 1; }; \
+	echo "$*: rejected as expected ($$expected)"
+
+ci-flow: place
+	$(MAKE) --no-print-directory -j 4 check-floorplan check-cases
 
 # Constraints and taps of the placed design, in every mode and corner.
 early: $(BUILD)/placed.odb
@@ -126,7 +136,7 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function formal ci-flow early checks-placed
+CI_PARTS = model function formal place ci-flow early checks-placed
 
 # The own checks that need no routed layout run on their bad cases against the
 # placed database; the rest need the final netlist (make checks).
@@ -151,8 +161,8 @@ ci-part-%:
 	$(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1
 	touch build/ci/$*.pass
 
-# These need the placed database, so they wait for the flow.
-ci-part-early ci-part-checks-placed: ci-part-ci-flow
+# These need the placed database, so they wait for placement.
+ci-part-ci-flow ci-part-early ci-part-checks-placed: ci-part-place
 
 clean:
 	rm -rf $(BUILD)

@@ -455,10 +455,37 @@ Floorplan
 The core is a 1.5:1 rectangle, long side east-west, at 50% starting
 utilization. The plan's 6,000 um2 of cells and 11,236 um2 of SRAM (sixteen
 16.72 x 42.0 um banks) need 34,472 um2 at 50%, which at 1.5:1 is about
-228 x 152 um. The floorplan stage derives the outline from the synthesised
-cell area instead: 5,554 um2 of cells give a core of 224.37 x 149.58 um
-(33,561 um2) inside a die of 228.69 x 153.90 um, with a 2.16 um margin for the
-pins. The outline is fixed at RTL freeze.
+228 x 152 um.
+
+The outline was derived once, from the first synthesis (run synth-1), and is
+fixed since RTL freeze:
+
+* The target core area is the cell and SRAM area over the utilization,
+  (5,554 + 11,236) / 0.50 = 33,580 um2.
+* The core height is a whole number of row pairs (0.54 um), so that 1.5 times
+  it is a whole number of sites (0.054 um) as well. The height is
+  sqrt(33,580 / 1.5) = 149.6 um, rounded to 277 row pairs, which gives
+  149.58 um, and the width is 224.37 um.
+* The die adds a 2.16 um margin on each side for the pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - box
+     - lower left (um)
+     - upper right (um)
+   * - die
+     - 0, 0
+     - 228.690, 153.900
+   * - core
+     - 2.160, 2.160
+     - 226.530, 151.740
+
+The floorplan stage sets these boxes and no longer reads the netlist's area,
+so spare cells, ECOs or a later synthesis leave the die, the bank rows and
+the pins where they are. The floorplan check fails when the die or the core
+differs from this table.
 
 The SRAM pins are on one vertical edge (M4), with the read data in the lower
 18 um. Banks 0 to 7 form a row along the north edge and banks 8 to 15 a row
@@ -656,6 +683,42 @@ Scan flops replace the plain ones after the floorplan, and sixteen chains are
 stitched by location after global placement. About 4,500 flops give chains of
 about 280, which must be within 10% of each other. In the RTL the scan ports
 stand with ``scan_out`` tied to 0.
+
+Spare cells
+===========
+
+Metal-only changes after release need gates that are already placed. A stage
+after global placement adds 44 groups of spare cells on an 11 by 4 grid over
+the band between the bank rows, 8 um in from the west and east core edges,
+where the pin buffers sit. Each group holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - cells (LVT)
+     - connection
+   * - INVx2, BUFx2, NAND2x1, NOR2x1, AOI22x1, OAI22x1, AO22x1
+     - inputs on the group's first TIELO, outputs open
+   * - two SDFHx1 scan flops
+     - ``CLK`` on ``clk``, ``D``, ``SI`` and ``SE`` on the group's second
+       TIELO, ``QN`` open
+   * - two TIELOx1
+     - one for the gates, one for the flops
+
+The 484 cells are about 1% of the layout's cells. ASAP7 has no two-input
+multiplexer, so AO22 with the group's inverter on the select takes its place.
+The gates and ties are marked dont_touch, so that repair leaves them as they
+are. The flops stay free, since the tree builder stops on a clock sink it
+may not touch, and the tree clocks them like any other register.
+
+The spare cells are named ``spare_ROW_COLUMN_*`` and are counted as follows:
+
+* Spare flops are on no scan chain. The chain check counts them apart, and
+  the chain balance and the scan shift simulation cover the sixteen chains
+  only.
+* The SLVT share and the cell counts include every spare cell.
+* Utilization includes their area.
 
 Power
 =====

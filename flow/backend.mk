@@ -16,8 +16,6 @@ $(BUILD)/stitched.odb: $(BUILD)/placed.odb flow/scan_stitch.tcl $(BACKEND_SCRIPT
 $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
-# The detailed router takes 12 threads, in the ECO too.
-$(BUILD)/routed.odb $(BUILD)/final.odb: NUM_CORES = 12
 $(BUILD)/routed.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
@@ -25,7 +23,7 @@ $(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl $(STAGE_SCRIPTS)
 	EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_routed.log
 
 $(BUILD)/final.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl $(BACKEND_SCRIPTS)
-	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	FLOW_CORNERS="slow typical fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
@@ -47,16 +45,49 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/def_paths.py
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
 
 # HAND-OFF VIEWS
-VIEWS = $(BUILD)/views
-VIEW_FILES = $(VIEWS)/ulladulla_slow.lib $(VIEWS)/ulladulla_fast.lib $(VIEWS)/func.sdc $(VIEWS)/shift.sdc
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS = slow typical fast
+VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),ulladulla_$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS)/,ulladulla.gds ulladulla.lef ulladulla.v func.sdc shift.sdc \
+	$(VIEW_MODELS) $(VIEW_MODELS:.lib=.spef))
+VIEW_OPENROAD = VIEW_DIR=$(VIEWS) $(OPENROAD)
+
+.PHONY: views views-commit pin-table read-views
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/ulladulla_slow.lib: $(BUILD)/final.odb flow/views.tcl
-	VIEW_CORNER=slow $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_slow.log
+$(VIEWS)/ulladulla.gds: $(BUILD)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
 
-$(VIEWS)/ulladulla_fast.lib: $(BUILD)/final.odb flow/views.tcl
-	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
+$(VIEWS)/ulladulla.lef $(VIEWS)/ulladulla.v &: $(BUILD)/final.odb flow/views.tcl | $(BUILD)/logs
+	VIEW=abstract $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_abstract.log
 
-$(VIEWS)/%.sdc: $(BUILD)/final.odb flow/views_sdc.tcl $(STAGE_SCRIPTS)
-	SIGNOFF_MODE=$* $(OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+# One session for each corner, which writes its model and its SPEF.
+$(VIEWS)/ulladulla_%.lib $(VIEWS)/ulladulla_%.spef: $(BUILD)/final.odb $(VIEWS)/model.sdc flow/views.tcl | $(BUILD)/logs
+	VIEW=$* $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+$(BUILD)/final.spef: $(BUILD)/final.odb
+
+$(VIEWS)/%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views_sdc.tcl $(STAGE_SCRIPTS) | $(BUILD)/logs
+	SIGNOFF_MODE=$* FLOW_CORNERS="$(VIEW_CORNERS)" $(VIEW_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
+
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the models are written from the functional constraints without drivers.
+$(VIEWS)/model.sdc: $(VIEWS)/func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# The committed copies, which sign-off compares with the built ones.
+views-commit: $(VIEWS)/ulladulla.lef $(addprefix $(VIEWS)/,$(VIEW_MODELS))
+	mkdir -p views
+	cp $^ views/
+
+# INTEGRATION NOTES
+pin-table: $(BUILD)/final.odb $(VIEWS)/ulladulla.lef scripts/pin_table.tcl
+	PIN_DB=$(BUILD)/final.odb PIN_LEF=$(VIEWS)/ulladulla.lef PIN_OUTPUT=doc/integration_pins.rst \
+	  $(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(BUILD)/logs/pin_table.log
+
+# The committed views in a stand-in top, as the chip reads them.
+read-views: views/ulladulla.lef $(addprefix views/,$(VIEW_MODELS)) scripts/read_views.tcl | $(BUILD)/logs
+	READ_DIR=views READ_TABLE=doc/integration_model.rst \
+	  $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/logs/read_views.log

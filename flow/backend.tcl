@@ -1,14 +1,14 @@
 source flow/setup.tcl
 
 # TIMING SUMMARY
-# Setup is judged at the slow corner, hold at both.
+# Setup is judged at the slow corner, hold at every corner loaded.
 proc report_summary {stage} {
   set report $::build/reports/$stage.summary.txt
   set channel [open $report w]
   puts $channel [format "%-8s setup slow  WNS %8.2f ps  TNS %10.2f ps" $stage \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max]]
-  foreach corner {slow fast} {
-    puts $channel [format "%-8s hold  %-5s WNS %8.2f ps  TNS %10.2f ps" $stage $corner \
+  foreach corner $::corners {
+    puts $channel [format "%-8s hold  %-7s WNS %8.2f ps  TNS %10.2f ps" $stage $corner \
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
   }
   close $channel
@@ -71,7 +71,7 @@ proc report_clock_tree {stage} {
       set worst_pin [get_full_name $pin]
     }
   }
-  puts $channel [format "%-8s clock-pin slew at most %.1f ps over both corners (%s)" $stage $worst $worst_pin]
+  puts $channel [format "%-8s clock-pin slew at most %.1f ps over the corners loaded (%s)" $stage $worst $worst_pin]
   close $channel
   puts [exec cat $report]
 }

@@ -9,11 +9,11 @@ set_routing_layers \
 
 # EXTRACTED PARASITICS
 # The kit has one set of extraction rules. The SPEF is read once for each
-# corner, since a single read leaves the fast corner's hold a few ps off. The
+# corner (the typical one too, which sign-off times), since a single read leaves the fast corner's hold a few ps off. The
 # routed SPEF comes from its own session, because extraction here would drop
 # the router's patches before the database is written.
 proc read_extracted {spef} {
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
 }
@@ -23,7 +23,7 @@ report_clock_tree routed
 
 # ECO DECISION
 set setup_slack [sta::worst_slack -scene slow -max]
-set hold_slack [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}]
+set hold_slack [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene typical -min], [sta::worst_slack -scene fast -min])}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   puts [format "ECO setup %.1f ps, hold %.1f ps, %d slew and capacitance misses: repairing" \
@@ -172,6 +172,7 @@ report_clock_tree final
 set report $build/reports/final.paths.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -format end > $report
 report_checks -path_delay min -scenes slow -group_path_count 10 -format end >> $report
+report_checks -path_delay min -scenes typical -group_path_count 10 -format end >> $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -format end >> $report
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} >> $report
 report_checks -path_delay min -scenes fast -format full_clock_expanded -fields {slew capacitance fanout} >> $report

@@ -27,14 +27,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The height is a whole number of row pairs (0.54 um), so that a width of 1.5
-# times the height is a whole number of sites (0.054 um) as well.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set row_pairs [expr {round(sqrt($core_target / $aspect) / 0.54)}]
-set core_height [expr {$row_pairs * 0.54}]
-set core_width [expr {$core_height * $aspect}]
+# The outline is fixed at RTL freeze, so later netlists keep it. Synth-1's
+# cells and the banks at 50% and 1.5:1, in whole row pairs, gave this core.
+set core_width 224.370
+set core_height 149.580
 set margin 2.16
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

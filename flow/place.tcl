@@ -23,36 +23,4 @@ buffer_ports -inputs
 repair_design
 global_connect
 
-# DETAILED PLACEMENT
-legalize place
-check_supply_pins
-estimate_parasitics -placement
-
-# TIMING
-write_db $build/placed.odb
-report_stage_timing place
-set sram_cells [get_cells -filter "ref_name == fakeram_256x64" *]
-set sram_inputs [get_pins -of_objects $sram_cells -filter "direction == input"]
-set functional_inputs [get_ports -filter "direction == input" {issue_* l2_* rst_n}]
-set registers [all_registers -clock_pins]
-set classes [list \
-  "input to register" [list -from $functional_inputs -to [all_registers -data_pins]] \
-  "register to output" [list -from $registers -to [all_outputs]] \
-  "register to register" [list -from $registers -to [all_registers -data_pins]] \
-  "register to SRAM" [list -from $registers -to $sram_inputs] \
-  "SRAM to register" [list -from $sram_cells] \
-  "scan enable" [list -from [get_ports scan_enable]] \
-]
-set summary $build/reports/place.classes.txt
-set detail $build/reports/place.paths.txt
-file delete $summary $detail
-foreach {class arguments} $classes {
-  set channel [open $summary a]
-  puts $channel "CLASS $class"
-  close $channel
-  report_checks {*}$arguments -path_delay max -scenes slow -group_path_count 3 -format summary >> $summary
-  report_checks {*}$arguments -path_delay max -scenes slow -format full_clock_expanded \
-    -fields {slew capacitance fanout} >> $detail
-}
-puts [exec cat $summary]
-report_design_area
+write_db $build/global.odb

@@ -29,12 +29,19 @@ close $limits
 if {![regexp -line {^top_layer\s*=\s*"(\w+)"} $limits_text -> top_layer]} {
   error "no routing top_layer in the limits"
 }
-verdict "setting utilization" [expr {$::env(CORE_UTILIZATION) == 50}] "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-verdict "setting aspect" [expr {$::env(CORE_ASPECT_RATIO) == 1.5}] "CORE_ASPECT_RATIO $::env(CORE_ASPECT_RATIO)"
 verdict "setting routing layers" [expr {$::env(MAX_ROUTING_LAYER) eq $top_layer}] \
   "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER), limit $top_layer"
 
 # OUTLINE
+# The die and core frozen at RTL freeze, in database units.
+set frozen_die [list 0 0 [expr {round(228.690 * $dbu)}] [expr {round(153.900 * $dbu)}]]
+set frozen_core [list [expr {round(2.160 * $dbu)}] [expr {round(2.160 * $dbu)}] \
+  [expr {round(226.530 * $dbu)}] [expr {round(151.740 * $dbu)}]]
+set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+verdict die [expr {$die_box == $frozen_die}] "[lmap value $die_box {microns $value}] um"
+verdict core [expr {$core_box == $frozen_core}] "[lmap value $core_box {microns $value}] um"
+
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set aspect [expr {$core_width / $core_height}]

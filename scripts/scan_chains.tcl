@@ -80,9 +80,16 @@ if {![file readable $::env(CHAINS_DB)]} {
 read_db $::env(CHAINS_DB)
 set block [ord::get_db_block]
 
+# Spare flops are placed for later metal-only changes and stay off the chains.
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } else {
     dict set scan_flops [$inst getName] 0
   }
 }
@@ -189,8 +196,8 @@ if {[llength $missing]} {
 
 # BALANCE
 lassign [balance [lmap {chain entry} $traced {lindex $entry 0}]] shortest longest ratio
-puts [format "SCAN CHAINS %d chains, %d scan flops, lengths %d to %d, ratio %.3f (limit %.2f)" \
-  $chain_count [dict size $scan_flops] $shortest $longest $ratio $max_ratio]
+puts [format "SCAN CHAINS %d chains, %d scan flops and %d spare flops, lengths %d to %d, ratio %.3f (limit %.2f)" \
+  $chain_count [dict size $scan_flops] $spare_flops $shortest $longest $ratio $max_ratio]
 if {$ratio > $max_ratio} {
   lappend failures [format "lengths %d to %d give a ratio of %.3f" $shortest $longest $ratio]
 }

@@ -82,3 +82,8 @@ max = 8250
 figure = "macro_area_um2"               # sixteen fakeram_256x64 banks
 min = 11235.0
 max = 11236.7
+
+[[goal]]
+figure = "die_area_um2"                 # outline fixed at RTL freeze: 228.690 x 153.900 um
+min = 35195.3
+max = 35195.5
