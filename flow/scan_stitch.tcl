@@ -47,7 +47,7 @@ for {set band 0} {$band < $chain_count} {incr band} {
 # The RTL ties scan_out low through a buffer. A buffer, inverter or tie that
 # loses its last load goes, and so do those behind it.
 proc remove_unloaded {inst} {
-  if {![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} {
     return
   }
   set outputs {}
@@ -113,10 +113,11 @@ dict for {chain order} $chains {
   $buffer setPlacementStatus PLACED
 }
 
-# Repair buffers that served an SI pin alone now drive nothing.
+# Repair buffers that served an SI pin alone now drive nothing. Spare
+# gates drive nothing too, and stay.
 set unloaded {}
 foreach inst [$block getInsts] {
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+  if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
     continue
   }
   foreach iterm [$inst getITerms] {
