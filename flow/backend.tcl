@@ -7,7 +7,7 @@ proc report_summary {stage} {
   set channel [open $report w]
   puts $channel [format "%-8s setup slow  WNS %8.2f ps  TNS %10.2f ps" $stage \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max]]
-  foreach corner $::corners {
+  foreach corner $::flow_corners {
     puts $channel [format "%-8s hold  %-7s WNS %8.2f ps  TNS %10.2f ps" $stage $corner \
       [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
   }

@@ -7,18 +7,18 @@ source $::env(PLATFORM_TCL)
 # The ECO stage also loads the typical corner (FLOW_CORNERS), which sign-off
 # times as well. Its cell views sit beside the slow ones, and the SRAM has one
 # view for all corners.
-set corners {slow fast}
+set flow_corners {slow fast}
 if {[info exists ::env(FLOW_CORNERS)]} {
-  set corners $::env(FLOW_CORNERS)
+  set flow_corners $::env(FLOW_CORNERS)
 }
-define_corners {*}$corners
+define_corners {*}$flow_corners
 foreach lib_file $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib_file
 }
 foreach lib_file $::env(FAST_LIB_FILES) {
   read_liberty -corner fast $lib_file
 }
-if {"typical" in $corners} {
+if {"typical" in $flow_corners} {
   foreach lib_file $::env(SLOW_LIB_FILES) {
     set typical_file [string map {_SS_ _TT_} $lib_file]
     if {![file exists $typical_file]} {
