@@ -48,7 +48,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/def_paths.py
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS = slow typical fast
 VIEW_MODELS = $(foreach corner,$(VIEW_CORNERS),ulladulla_$(corner).lib)
-VIEW_FILES = $(addprefix $(VIEWS)/,ulladulla.gds ulladulla.lef ulladulla.v func.sdc shift.sdc \
+VIEW_FILES = $(addprefix $(VIEWS)/,ulladulla.gds ulladulla.lef ulladulla.v scan_chains.txt func.sdc shift.sdc \
 	$(VIEW_MODELS) $(VIEW_MODELS:.lib=.spef))
 VIEW_OPENROAD = VIEW_DIR=$(VIEWS) $(OPENROAD)
 
@@ -60,11 +60,17 @@ $(VIEWS)/ulladulla.gds: $(BUILD)/final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
+# The chain order as the scan stage wrote it and the ECO stage traced it again.
+$(VIEWS)/scan_chains.txt: $(BUILD)/final.odb
+	mkdir -p $(@D)
+	cp $(BUILD)/scan_chains.txt $@
+
 $(VIEWS)/ulladulla.lef $(VIEWS)/ulladulla.v &: $(BUILD)/final.odb flow/views.tcl | $(BUILD)/logs
 	VIEW=abstract $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_abstract.log
 
-# One session for each corner, which writes its model and its SPEF.
-$(VIEWS)/ulladulla_%.lib $(VIEWS)/ulladulla_%.spef: $(BUILD)/final.odb $(VIEWS)/model.sdc flow/views.tcl | $(BUILD)/logs
+# One session for each corner, which writes its model, its SPEF and the
+# block's own figures at the ports.
+$(VIEWS)/ulladulla_%.lib $(VIEWS)/ulladulla_%.spef $(VIEWS)/ulladulla_%.figures.txt: $(BUILD)/final.odb $(VIEWS)/model.sdc flow/views.tcl | $(BUILD)/logs
 	VIEW=$* $(VIEW_OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
 $(BUILD)/final.spef: $(BUILD)/final.odb
@@ -72,10 +78,10 @@ $(BUILD)/final.spef: $(BUILD)/final.odb
 $(VIEWS)/%.sdc: $(BUILD)/final.odb $(BUILD)/final.spef flow/views_sdc.tcl $(STAGE_SCRIPTS) | $(BUILD)/logs
 	SIGNOFF_MODE=$* FLOW_CORNERS="$(VIEW_CORNERS)" $(VIEW_OPENROAD) flow/views_sdc.tcl 2>&1 | tee $(BUILD)/logs/views_$*.log
 
-# write_timing_model counts the clock port's driving cell into every arc, so
-# the models are written from the functional constraints without drivers.
+# The models are written from the functional constraints without driving
+# cells and loads (flow/views.tcl says why).
 $(VIEWS)/model.sdc: $(VIEWS)/func.sdc
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_load' $< > $@
 
 # The committed copies, which sign-off compares with the built ones.
 views-commit: $(VIEWS)/ulladulla.lef $(addprefix $(VIEWS)/,$(VIEW_MODELS))
@@ -83,11 +89,13 @@ views-commit: $(VIEWS)/ulladulla.lef $(addprefix $(VIEWS)/,$(VIEW_MODELS))
 	cp $^ views/
 
 # INTEGRATION NOTES
-pin-table: $(BUILD)/final.odb $(VIEWS)/ulladulla.lef scripts/pin_table.tcl
-	PIN_DB=$(BUILD)/final.odb PIN_LEF=$(VIEWS)/ulladulla.lef PIN_OUTPUT=doc/integration_pins.rst \
+pin-table: $(BUILD)/final.odb $(VIEWS)/ulladulla.lef $(VIEWS)/scan_chains.txt scripts/pin_table.tcl | $(BUILD)/logs
+	PIN_DB=$(BUILD)/final.odb PIN_LEF=$(VIEWS)/ulladulla.lef PIN_CHAINS=$(VIEWS)/scan_chains.txt PIN_OUTPUT=doc/integration_pins.rst \
 	  $(OPENROAD) scripts/pin_table.tcl 2>&1 | tee $(BUILD)/logs/pin_table.log
 
-# The committed views in a stand-in top, as the chip reads them.
-read-views: views/ulladulla.lef $(addprefix views/,$(VIEW_MODELS)) scripts/read_views.tcl | $(BUILD)/logs
-	READ_DIR=views READ_TABLE=doc/integration_model.rst \
+# The committed views in a stand-in top, as the chip reads them, held against
+# the block's own figures from the corner sessions.
+read-views: views/ulladulla.lef $(addprefix views/,$(VIEW_MODELS)) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/ulladulla_$(corner).figures.txt) scripts/read_views.tcl | $(BUILD)/logs
+	READ_DIR=views READ_REPORTS=$(VIEWS) READ_TABLE=doc/integration_model.rst \
 	  $(OPENROAD) scripts/read_views.tcl 2>&1 | tee $(BUILD)/logs/read_views.log

@@ -39,3 +39,20 @@ reason = "status codes run 0 to 2; the port keeps the plan's four bits, whose to
 [power]
 workload = "test=workload"
 macro_mw.fakeram_256x64 = 2.0
+
+# Hand-off abstract and timing models, committed under views/ by make views-commit.
+[[rebuilt]]
+committed = "views/ulladulla.lef"
+built = "build/flow/views/ulladulla.lef"
+
+[[rebuilt]]
+committed = "views/ulladulla_slow.lib"
+built = "build/flow/views/ulladulla_slow.lib"
+
+[[rebuilt]]
+committed = "views/ulladulla_typical.lib"
+built = "build/flow/views/ulladulla_typical.lib"
+
+[[rebuilt]]
+committed = "views/ulladulla_fast.lib"
+built = "build/flow/views/ulladulla_fast.lib"
