@@ -43,7 +43,7 @@ $(ORFS_VARS): flow/config.mk
 # ORFS tracks the sources but not its settings, so it starts afresh each time.
 $(BUILD)/synth.v: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+	$(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	python3 flow/synth_summary.py $(ORFS_REPORTS)/synth_stat.txt | tee $(BUILD)/logs/synth_summary.log
 
@@ -82,7 +82,10 @@ $(BUILD)/logs:
 # CHECKS
 CHECK = FLOW_VARS=$(ORFS_VARS) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/placed.odb
+# CI checks the globally placed database, the rest the legalized one.
+CHECKED_DB ?= $(BUILD)/placed.odb
+
+check-floorplan: $(CHECKED_DB)
 	CHECK_DB=$< $(CHECK) 2>&1 | tee $(BUILD)/logs/check_floorplan.log
 
 # Each case damages a copy of the placed design. Either a flow check in the case
@@ -93,7 +96,7 @@ CASES = $(basename $(notdir $(wildcard tests/cases/*.tcl)))
 .PHONY: $(addprefix case-,$(CASES))
 check-cases: $(addprefix case-,$(CASES))
 
-$(addprefix case-,$(CASES)): case-%: $(BUILD)/placed.odb
+$(addprefix case-,$(CASES)): case-%: $(CHECKED_DB)
 	@mkdir -p $(BUILD)/cases
 	@log=$(BUILD)/logs/case_$*.log; \
 	output=$(BUILD)/cases/$*.odb; \
@@ -108,11 +111,11 @@ $(addprefix case-,$(CASES)): case-%: $(BUILD)/placed.odb
 	grep -qF -- "$$expected" $$log || { echo "$*: failed without '$$expected', see $$log"; exit 1; }; \
 	echo "$*: rejected as expected ($$expected)"
 
-ci-flow: place
+ci-flow: $(CHECKED_DB)
 	$(MAKE) --no-print-directory -j 4 check-floorplan check-cases
 
 # Constraints and taps of the placed design, in every mode and corner.
-early: $(BUILD)/placed.odb
+early: $(CHECKED_DB)
 	signoff run signoff/ulladulla.toml --early $< --out build/signoff/early
 
 # MODEL, BENCH AND PROOF
@@ -136,13 +139,13 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function formal place ci-flow early checks-placed
+CI_PARTS = model function formal global ci-flow early checks-placed
 
 # The own checks that need no routed layout run on their bad cases against the
 # placed database; the rest need the final netlist (make checks).
 checks-placed:
 	$(MAKE) --no-print-directory scan-chains-bad four-state-bad vt-share-bad bus-plan-bad \
-	  SCAN_DB=$(BUILD)/placed.odb BUS_DB=$(BUILD)/placed.odb
+	  SCAN_DB=$(CHECKED_DB) BUS_DB=$(CHECKED_DB)
 
 ci:
 	mkdir -p build/ci
@@ -158,11 +161,11 @@ ci:
 
 ci-part-%:
 	rm -f build/ci/$*.pass
-	$(MAKE) --no-print-directory $* > build/ci/$*.log 2>&1
+	$(MAKE) --no-print-directory $* CHECKED_DB=$(BUILD)/global.odb > build/ci/$*.log 2>&1
 	touch build/ci/$*.pass
 
-# These need the placed database, so they wait for placement.
-ci-part-ci-flow ci-part-early ci-part-checks-placed: ci-part-place
+# These need the placed database, so they wait for global placement.
+ci-part-ci-flow ci-part-early ci-part-checks-placed: ci-part-global
 
 clean:
 	rm -rf $(BUILD)
