@@ -18,7 +18,8 @@ Ports
 =====
 
 Budgets are external delays in percent of the period, counted from the mean
-clock arrival at the port registers. In mode ``shift`` every port has 50% of
+clock arrival at all registers of the block (the banks and clock gates are
+not counted). In mode ``shift`` every port has 50% of
 its 10 ns period. Inputs are driven by BUFx4_ASAP7_75t_R and outputs load
 4 fF.
 
