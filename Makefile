@@ -43,7 +43,7 @@ $(ORFS_VARS): flow/config.mk
 # ORFS tracks the sources but not its settings, so it starts afresh each time.
 $(BUILD)/synth.v: $(RTL_FILES) flow/config.mk $(CONSTRAINTS) | $(BUILD)/logs
 	$(ORFS) clean_synth > /dev/null
-	$(ORFS) do-yosys-canonicalize do-yosys 2>&1 | tee $(BUILD)/logs/synth.log
+	$(ORFS) $(ORFS_RESULTS)/1_2_yosys.v 2>&1 | tee $(BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 	python3 flow/synth_summary.py $(ORFS_REPORTS)/synth_stat.txt | tee $(BUILD)/logs/synth_summary.log
 
