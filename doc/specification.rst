@@ -274,6 +274,113 @@ An instruction that reads limbs an older instruction has still to write is
 held in the issue register until the write has been made (Ulladulla-MAC
 interface, section Requests that meet).
 
+Bank enables
+------------
+
+Each bank's chip enable and write enable at the SRAM wrapper
+(``chip_enable`` and ``write_enable`` of ``bank_memory``, which reach the
+``ce_in`` and ``we_in`` pins of the SRAM while ``scan_enable`` is low) come
+from flops in the bank channels. An enable that is high in cycle n makes the
+bank sample at edge n+1. The bank's clock gate takes the same chip enable, so
+the SRAM clock rises at edge n+1 and at no edge after a cycle with the chip
+enable low. Section Power counts a bank with its chip enable set as accessed,
+so an enable outside the rule below costs power even where no port shows it.
+
+An instruction waits h frame slots in the issue register and launches at edge
+4h+1 (h = 0 without a hold). A MAC without fault waits at a slot while an
+older MAC has still to write a limb that the MAC reads, and it launches at the
+first slot after the last such write. Configuration packets and faulted MACs
+never wait.
+
+Frame phases are counted at edges, and the edge at which an instruction is
+accepted is a phase-0 edge. The frame steps on by one phase at every edge
+from the one after an instruction's acceptance up to its edge 4h+11, and from
+the edge after an L2 request's acceptance up to the edge after its access. At
+every other edge it stays at phase 3. Configuration packets and faulted MACs
+keep the frame stepping in the same way, although they write nothing.
+
+The table gives the transfers of an instruction accepted at edge 0 and of an
+L2 request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 10 28
+
+   * - transfer
+     - banks
+     - chip enable in cycle
+     - write enable
+     - made by
+   * - A read
+     - ``4q`` to ``4q+3`` with ``q = wa mod 4``
+     - 4j+1 for j = 0 to h
+     - low
+     - every MAC, faulted or not
+   * - C read
+     - ``(lc + i) mod 16`` for i = 0 to 3
+     - 4h+3
+     - low
+     - every MAC without fault
+   * - W
+     - ``4q`` to ``4q+3`` with ``q = wd mod 4``
+     - 4h+10
+     - high
+     - every MAC without fault
+   * - fold write
+     - ``4 * ((wd + 1) mod 4)``
+     - 4h+10
+     - high
+     - every MAC with fold without fault
+   * - L2 read
+     - ``4q`` to ``4q+3`` with ``q = a mod 4`` for L2 address ``a``
+     - the cycle before the access edge
+     - low
+     - every L2 read
+   * - L2 write
+     - as for the L2 read
+     - the cycle before the access edge
+     - high
+     - every L2 write
+
+The access edge of an L2 request is the first phase-1 edge at least two edges
+after its acceptance, and the response is sampled two edges later. The banks
+sample A reads at phase-2 edges, C reads at phase-0 edges, writes W at phase-3
+edges and L2 accesses at phase-1 edges, so no two transfers are enabled in the
+same cycle. A waiting MAC reads its multiplicand again in every slot, and only
+the read of its launch slot is used. Configuration packets enable no bank. In
+idle frames, and in every cycle that the table does not name, every chip
+enable and write enable is low. A write enable is never high without the chip
+enable of its bank.
+
+Around a reset, with R and Q as in the Ulladulla-MAC interface, section Reset,
+the enables are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycles
+     - enables
+   * - up to R+1
+     - as in normal operation
+   * - R+2 to R+6
+     - Instruction enables are low, because the early reset clears them at
+       the channel inputs from cycle R+1. L2 requests accepted at or before R
+       make their accesses as in normal operation, all by edge R+5.
+   * - R+7 to Q+7
+     - All low. The late reset also holds the L2 enables low from cycle R+7
+       to Q+6.
+   * - from Q+8
+     - as in normal operation, for transfers accepted at edge Q+7 or later
+
+An instruction access that the banks sample at edge R+2 is therefore made, and
+none later. Of the writes that the interface leaves open (section Reset in
+mid-transfer), only one due at edge R+2 is made. The frame waits at phase 3
+after the reset, so an L2 request accepted alone at edge Q+7 reaches its banks
+at edge Q+9, and one accepted together with an instruction at edge Q+12. From
+a random power-up state the enables follow this rule from cycle R+7 of the
+first reset.
+
 Montgomery multiply
 ===================
 

@@ -7,8 +7,11 @@ synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# The bench's own model of the bank reports each bank's enables and clock
+# edges to the testbench, which checks them in every cycle.
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/fakeram_256x64_model.sv"]
 
 [[mode]]
 name = "func"

@@ -41,6 +41,14 @@ package ulladulla_model;
   logic [3:0]  check_enable;
   logic [4:0]  inject;
 
+  // SRAM PINS
+  // Written by the fakeram_256x64 model of every bank (tb/fakeram_256x64_model.sv)
+  logic [BANKS-1:0] pin_chip_enable;
+  logic [BANKS-1:0] pin_write_enable;
+  logic [BANKS-1:0] pin_clocked;       // a rising clock edge since the bench last cleared it
+  int               pin_banks[$];
+  string            pin_instances[$];
+
   // RESET
   function automatic void reset_state();
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -103,6 +111,10 @@ package ulladulla_model;
   function automatic int destination_limb(logic [31:0] command);
     int c = int'(command[29:28]);
     return 64 * (int'(partition_base[c]) + int'(command[7:4])) + 4 * int'(command[3:0]);
+  endfunction
+
+  function automatic bit limbs_overlap(int first, int count, int other_first, int other_count);
+    return first < other_first + other_count && other_first < first + count;
   endfunction
 
   function automatic void add_window(inout touch_t touch, input int limb);

@@ -149,6 +149,7 @@ module ulladulla_tb;
   // SCOREBOARD STATE
   typedef struct packed {
     longint      accept_edge;
+    longint      result_edge;
     logic [31:0] command;
     logic [63:0] multiplier;
     outcome_t    outcome;
@@ -157,6 +158,7 @@ module ulladulla_tb;
 
   typedef struct packed {
     longint       accept_edge;
+    longint       access_edge;
     logic         write;
     logic [9:0]   address;
     logic [255:0] data;
@@ -232,6 +234,214 @@ module ulladulla_tb;
     return $sformatf("command %08h multiplier %016h", command, multiplier);
   endfunction
 
+  // BANK ENABLES
+  // Expected chip and write enables at the SRAM pins, by cycle. Instruction and
+  // L2 accesses are kept apart because the two resets drop them at different times.
+  localparam int FRAME_CYCLES = 4;
+  localparam int MULTIPLICAND_CYCLE = 1;
+  localparam int ADDEND_CYCLE = 3;
+  localparam int WRITE_CYCLE = 10;
+  localparam int RESULT_EDGE = 12;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  typedef struct packed {
+    logic [BANKS-1:0] enable;
+    logic [BANKS-1:0] write;
+  } bank_access_t;
+
+  typedef struct packed {
+    longint write_edge;
+    int     first_limb;
+    int     count;
+  } pending_write_t;
+
+  bank_access_t   instruction_access [longint];
+  bank_access_t   l2_access [longint];
+  pending_write_t pending_writes[$];
+
+  longint pin_check_from = NEVER;
+  longint instruction_cutoff = NEVER;
+  longint instruction_busy_until = -1;
+  longint l2_busy_until = -1;
+  int     frame_phase = 3;
+  bit     pins_found = 0;
+  bit     clock_checked = 0;
+  logic [BANKS-1:0] previous_enable = '0;
+  longint held_slots = 0;
+  longint bank_cycles = 0;
+
+  function automatic logic [BANKS-1:0] quad_banks(int quad);
+    return BANKS'(16'h000f) << (4 * (quad % 4));
+  endfunction
+
+  function automatic logic [BANKS-1:0] addend_banks(int first_limb);
+    logic [BANKS-1:0] banks = '0;
+    for (int i = 0; i < WINDOW_LIMBS; i++)
+      banks[(first_limb + i) % BANKS] = 1;
+    return banks;
+  endfunction
+
+  function automatic void expect_access(bit from_l2, longint cycle, logic [BANKS-1:0] banks, bit write);
+    bank_access_t access = '0;
+    if (!from_l2 && cycle >= instruction_cutoff)
+      return;
+    if (from_l2 && l2_access.exists(cycle))
+      access = l2_access[cycle];
+    if (!from_l2 && instruction_access.exists(cycle))
+      access = instruction_access[cycle];
+    access.enable |= banks;
+    if (write)
+      access.write |= banks;
+    if (from_l2)
+      l2_access[cycle] = access;
+    else
+      instruction_access[cycle] = access;
+  endfunction
+
+  function automatic bit held(int multiplicand, int addend, longint slot);
+    foreach (pending_writes[i])
+      if (pending_writes[i].write_edge > slot &&
+          (ulladulla_model::limbs_overlap(multiplicand, 4, pending_writes[i].first_limb, pending_writes[i].count) ||
+           ulladulla_model::limbs_overlap(addend, 4, pending_writes[i].first_limb, pending_writes[i].count)))
+        return 1;
+    return 0;
+  endfunction
+
+  // Returns the cycle in which the instruction leaves the issue register
+  function automatic longint expect_instruction(logic [31:0] command, longint accept_edge, bit fault);
+    logic [1:0] opcode = command[31:30];
+    longint launch = accept_edge;
+    int multiplicand;
+    int addend;
+    int destination;
+
+    while (pending_writes.size() > 0 && pending_writes[0].write_edge <= accept_edge)
+      void'(pending_writes.pop_front());
+
+    if (opcode != OP_CONFIG) begin
+      multiplicand = ulladulla_model::multiplicand_limb(command);
+      addend = ulladulla_model::addend_limb(command);
+      destination = ulladulla_model::destination_limb(command);
+      if (!fault)
+        while (held(multiplicand, addend, launch)) begin
+          launch += FRAME_CYCLES;
+          held_slots++;
+        end
+
+      // Every MAC reads its multiplicand, faulted or not, and reads it again in each slot it waits
+      for (longint slot = accept_edge; slot <= launch; slot += FRAME_CYCLES)
+        expect_access(0, slot + MULTIPLICAND_CYCLE, quad_banks(int'(command[19:18])), 0);
+
+      if (!fault) begin
+        expect_access(0, launch + ADDEND_CYCLE, addend_banks(int'(command[13:8])), 0);
+        expect_access(0, launch + WRITE_CYCLE, quad_banks(int'(command[1:0])), 1);
+        if (opcode == OP_MAC_FOLD)
+          expect_access(0, launch + WRITE_CYCLE, quad_banks(int'(command[1:0]) + 1) & 16'h1111, 1);
+        pending_writes.push_back('{write_edge: launch + WRITE_CYCLE + 1, first_limb: destination,
+                                   count: opcode == OP_MAC_FOLD ? 5 : 4});
+      end
+    end
+
+    // Configuration packets and faulted MACs keep the frame running as long as a write would
+    if (launch + WRITE_CYCLE > instruction_busy_until)
+      instruction_busy_until = launch + WRITE_CYCLE;
+    if (instruction_busy_until >= instruction_cutoff)
+      instruction_busy_until = instruction_cutoff - 1;
+    return launch;
+  endfunction
+
+  // The access edge is the first phase-1 edge at least two edges after acceptance
+  function automatic longint expect_l2(bit write, logic [9:0] address, longint accept_edge);
+    longint access_edge = accept_edge + 2;
+    while ((frame_phase + int'(access_edge - accept_edge)) % FRAME_CYCLES != 1)
+      access_edge++;
+    expect_access(1, access_edge - 1, quad_banks(int'(address[1:0])), write);
+    if (access_edge > l2_busy_until)
+      l2_busy_until = access_edge;
+    return access_edge;
+  endfunction
+
+  // The early reset drops instruction accesses from cycle R+2 on. Accepted L2
+  // requests all reach their banks before the late reset, so theirs stand.
+  function automatic void drop_instruction_accesses(longint reset_edge);
+    longint dropped[$];
+    instruction_cutoff = reset_edge + 2;
+    foreach (instruction_access[cycle])
+      if (cycle >= instruction_cutoff)
+        dropped.push_back(cycle);
+    foreach (dropped[i])
+      instruction_access.delete(dropped[i]);
+    if (instruction_busy_until >= instruction_cutoff)
+      instruction_busy_until = instruction_cutoff - 1;
+    pending_writes.delete();
+    if (pin_check_from == NEVER)
+      pin_check_from = reset_edge + 7;
+  endfunction
+
+  // Phase of the coming edge: the frame steps on while the unit is busy and
+  // waits at phase 3 otherwise
+  task automatic advance_frame(longint cycle);
+    bit busy = cycle <= instruction_busy_until || cycle <= l2_busy_until;
+    int next_phase = busy ? (frame_phase + 1) % FRAME_CYCLES : 3;
+    if (issue_fired) begin
+      if (busy && next_phase != 0)
+        fail($sformatf("instruction accepted at a phase-%0d edge", next_phase));
+      next_phase = 0;
+    end
+    frame_phase = next_phase;
+  endtask
+
+  // Only the bank model in tb/ reports its pins. Under any other SRAM model the
+  // enables cannot be seen, and the run fails rather than pass unchecked.
+  task automatic verify_pins();
+    int seen [BANKS];
+    pins_found = 1;
+    foreach (seen[b])
+      seen[b] = 0;
+    foreach (ulladulla_model::pin_banks[i]) begin
+      int bank = ulladulla_model::pin_banks[i];
+      if (bank < 0 || bank >= BANKS)
+        fail($sformatf("no bank number in the SRAM instance %s", ulladulla_model::pin_instances[i]));
+      else
+        seen[bank]++;
+    end
+    foreach (seen[b])
+      if (seen[b] != 1)
+        fail($sformatf("bank enables cannot be checked: %0d SRAM models report the pins of bank %0d", seen[b], b));
+  endtask
+
+  task automatic check_bank_pins(longint cycle);
+    bank_access_t expected = '0;
+    logic [BANKS-1:0] enable = ulladulla_model::pin_chip_enable;
+    logic [BANKS-1:0] write = ulladulla_model::pin_write_enable;
+
+    if (!pins_found)
+      verify_pins();
+    if (instruction_access.exists(cycle)) begin
+      expected = instruction_access[cycle];
+      instruction_access.delete(cycle);
+    end
+    if (l2_access.exists(cycle)) begin
+      if (expected.enable != '0)
+        fail($sformatf("bench error: an instruction and an L2 access expected in cycle %0d", cycle));
+      expected = l2_access[cycle];
+      l2_access.delete(cycle);
+    end
+    if (enable !== expected.enable || write !== expected.write)
+      fail($sformatf("bank chip enables %04h and write enables %04h, expected %04h and %04h", enable, write,
+                     expected.enable, expected.write));
+    bank_cycles += $countones(enable);
+
+    // The clock gate passes only the edge after an enabled cycle. The flags are
+    // unknown before the first check, so that cycle only clears them.
+    if (clock_checked && ulladulla_model::pin_clocked !== previous_enable)
+      fail($sformatf("bank clocks rose at edge %0d for %04h, expected %04h", cycle, ulladulla_model::pin_clocked,
+                     previous_enable));
+    ulladulla_model::pin_clocked = '0;
+    clock_checked = 1;
+    previous_enable = expected.enable;
+  endtask
+
   // MONITOR
   // Runs at the falling edge: outputs show what the core samples at the next rising
   // edge, and inputs are stable because the drivers change them early in the cycle.
@@ -246,9 +456,11 @@ module ulladulla_tb;
       reset_active = 1;
       reset_seen = 1;
       reset_edge = upcoming;
+      drop_instruction_accesses(upcoming);
     end else if (rst_n && reset_active) begin
       reset_active = 0;
       release_edge = upcoming;
+      instruction_cutoff = NEVER;
       if (!armed) begin
         armed = 1;
         armed_cycle = upcoming;
@@ -276,8 +488,13 @@ module ulladulla_tb;
 
     if (armed && cycle >= armed_cycle) begin
       check_outputs(cycle, upcoming);
+      advance_frame(cycle);
       take_transfers(upcoming);
     end
+
+    // Every bank in every cycle, from the first cycle that the reset fixes
+    if (cycle >= pin_check_from)
+      check_bank_pins(cycle);
 
     if (reset_seen && upcoming == reset_edge)
       ulladulla_model::reset_state();
@@ -317,6 +534,10 @@ module ulladulla_tb;
       end
       record = expected_results.pop_front();
       latency = int'(upcoming - record.accept_edge);
+      if (upcoming != record.result_edge)
+        fail($sformatf("result of %s accepted at %0d sampled at edge %0d, expected at %0d",
+                       describe(record.command, record.multiplier), record.accept_edge, upcoming,
+                       record.result_edge));
       if (result_status !== record.outcome.status || result_carry !== record.outcome.carry)
         fail($sformatf("result of %s accepted at %0d: status %0d carry %016h, expected status %0d carry %016h",
                        describe(record.command, record.multiplier), record.accept_edge, result_status,
@@ -362,6 +583,9 @@ module ulladulla_tb;
       latency = int'(upcoming - record.accept_edge);
       if (latency < L2_LATENCY_MIN || latency > L2_LATENCY_MAX)
         fail($sformatf("L2 response %0d edges after the request at %0d", latency, record.accept_edge));
+      if (upcoming != record.access_edge + 2)
+        fail($sformatf("L2 response to the request at %0d sampled at edge %0d, expected at %0d",
+                       record.accept_edge, upcoming, record.access_edge + 2));
       last_l2_latency = latency;
       if (latency > l2_latency_max)
         l2_latency_max = latency;
@@ -431,6 +655,8 @@ module ulladulla_tb;
       if (record.outcome.unknown)
         fail($sformatf("bench error: %s reads a limb the reference does not know",
                        describe(issue_command, issue_multiplier)));
+      record.result_edge = RESULT_EDGE +
+          expect_instruction(issue_command, upcoming, record.outcome.status == STATUS_RANGE);
       expected_results.push_back(record);
 
       // While an earlier MAC still has its bank write ahead the frame runs on, so
@@ -455,6 +681,7 @@ module ulladulla_tb;
       record.accept_edge = upcoming;
       record.write = l2_request_write;
       record.address = l2_request_address;
+      record.access_edge = expect_l2(l2_request_write, l2_request_address, upcoming);
       record.unknown_mask = '0;
       if (l2_request_write) begin
         record.data = '0;
@@ -1012,6 +1239,15 @@ module ulladulla_tb;
     $display("INFO montgomery fold_bit %0d after %0d draws of b", t[BITS], tries);
   endtask
 
+  // Fold of high part X with other register Y in context 0. The multiplicand
+  // window of slot 4 has only limb 3 set, all ones, so the high part is b - 1.
+  localparam int FOLD_KILLS [6] = '{62, 60, 56, 48, 32, 0};
+
+  task automatic fold_top(logic [63:0] high, logic [63:0] other, int slot, int window);
+    issue(mac(OP_MAC, 1, 1, 4, 0, 4, 4, 4, 4), other + 64'd1);
+    issue(mac(OP_MAC_FOLD, 0, 1, 4, 0, 4, 4, slot, window), high + 64'd1);
+  endtask
+
   // HAZARDS
   task automatic test_hazards();
     for (int s = 0; s < 6; s++)
@@ -1126,6 +1362,25 @@ module ulladulla_tb;
     issue(mac(OP_MAC_FOLD, 1, 1, 8, 2, 8, 8, 7, 9), 64'd0);
     issue(mac(OP_MAC, 0, 1, 8, 3, 8, 12, 7, 11), 64'd0);
     issue(mac(OP_MAC_FOLD, 1, 1, 8, 4, 8, 16, 7, 13), 64'd0);
+    wait_quiet();
+
+    // Fold tops with a carry killed at each bit. Carry-in 1 against a single
+    // kill reaches every propagate group of the top adder. The generate at
+    // bit 63 keeps the fold bit set for the next one.
+    l2_write(window_address(4, 0), {64'hffff_ffff_ffff_ffff, 192'd0});
+    l2_write(window_address(4, 1), '0);
+    wait_l2();
+    issue(configuration(ITEM_FOLD_CLEAR, 0, 0, 0, 0), random64());
+    fold_top(64'hffff_ffff_ffff_fffe, 64'd2, 4, 6);
+    for (int k = 0; k < 63; k++)
+      fold_top(~(64'd1 << k), 64'd1 << 63, 7 + k / 8, 2 * (k % 8));
+    fold_top(~(64'd1 << 63), 64'd0, 14, 14);
+
+    // Groups that end at bit 63 show only in the carry-out
+    foreach (FOLD_KILLS[i]) begin
+      fold_top(64'hffff_ffff_ffff_fffe, 64'd2, 4, 6);
+      fold_top(~(64'd1 << FOLD_KILLS[i]), 64'd0, 15, 2 * i);
+    end
     wait_quiet();
   endtask
 
@@ -1337,6 +1592,21 @@ module ulladulla_tb;
     issue(configuration(ITEM_INJECT, 0, 0, 0, 0), random64());
     issue(mac(OP_MAC, 0, 0, 15, 0, 14, 0, 14, 5), random64());
     wait_quiet();
+
+    // Each slot of each context just outside and just inside the partition.
+    // The base puts the last slot inside on physical slot 63, which is filled.
+    for (int c = 0; c < CONTEXTS; c++) begin
+      for (int count = 0; count <= 16; count++) begin
+        issue(configuration(ITEM_PARTITION, c, count == 0 ? 0 : 64 - count, count, 0), random64());
+        if (count < 16)
+          issue(mac(OP_MAC, 2 * c, 1, count, 0, count, 0, count, 0), random64());
+        if (count > 0)
+          issue(mac(OP_MAC, 2 * c, 1, count - 1, count % 16, count - 1, 4 * (count % 15), count - 1,
+                    (count + 1) % 16), random64());
+      end
+      issue(configuration(ITEM_PARTITION, c, 16 * c, 16, 0), random64());
+    end
+    wait_quiet();
   endtask
 
   // RESET
@@ -1508,6 +1778,14 @@ module ulladulla_tb;
       wait_quiet();
     end
     observe_reset_values();
+
+    // A pulse below the minimum length still holds both ready outputs low
+    // until it has passed the last reset stage, and resets the idle unit.
+    leave_reset_values();
+    wait_quiet();
+    reset_pulse(1);
+    wait_release();
+    observe_reset_values();
   endtask
 
   // MAIN
@@ -1536,6 +1814,19 @@ module ulladulla_tb;
     log_reads = 0;
     conflict_tracking = 0;
     conflict_waits = 0;
+    instruction_access.delete();
+    l2_access.delete();
+    pending_writes.delete();
+    pin_check_from = NEVER;
+    instruction_cutoff = NEVER;
+    instruction_busy_until = -1;
+    l2_busy_until = -1;
+    frame_phase = 3;
+    pins_found = 0;
+    clock_checked = 0;
+    previous_enable = '0;
+    held_slots = 0;
+    bank_cycles = 0;
     ulladulla_model::clear_memory();
     ulladulla_model::reset_state();
     issue_valid = 0;
@@ -1581,9 +1872,13 @@ module ulladulla_tb;
     readback_touched();
     if (expected_results.size() > 0 || expected_l2.size() > 0)
       fail("commands still outstanding at the end");
+    if (!pins_found)
+      fail("bank enables were never checked");
     $display("INFO commands %0d results %0d range_faults %0d configuration_faults %0d checks %0d discarded %0d",
              issue_accepts, results_seen, faults, configuration_faults, check_pulses, discarded);
     $display("INFO l2_requests %0d cycles %0d", l2_accepts, edge_count);
+    $display("INFO bank_enables checked from cycle %0d, %0d bank cycles enabled, %0d held slots", pin_check_from,
+             bank_cycles, held_slots);
     if (!failed) begin
       $display("BENCH PASS");
       $finish;

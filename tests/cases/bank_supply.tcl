@@ -1,7 +1,9 @@
 # The M4 to M5 vias over bank 5 removed, so its VDD pins reach no strap.
 # expect: Check connectivity failed on VDD
 source flow/setup.tcl
-read_stage placed
+read_db $::env(CASE_INPUT)
+set_dont_use $::env(DONT_USE_CELLS)
+set_parasitics
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] && [regexp {^bank\\?\[5\\?\]} [$inst getName]]} {
