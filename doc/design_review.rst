@@ -5,7 +5,8 @@ Design review
 Before design work started, the plan was reviewed by reviewers who had no
 part in it and read only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show, each with its
-failing case. The R2 rows come from a second review of the revised plan. Every
+failing case. The R2 rows come from a second review of the revised plan, and
+the L rows from a reading of the first signed-off layout and its records. Every
 fix below is part of the specification. "Passes" refers to the testbench run
 under sign-off and the proof at the commit that the runs record names.
 
@@ -144,3 +145,65 @@ under sign-off and the proof at the commit that the runs record names.
        reset, after the drain. Instructions are discarded by clearing their
        valid bits on the early reset. The minimum reset length is 8 edges.
      - ``+test=reset``, passes
+   * - L1
+     - The floorplan stage derived the core from each netlist's cell area, so
+       any later netlist change (spare cells, an ECO, a synthesis setting)
+       moved the die, the bank rows and the pins after RTL freeze.
+     - medium
+     - The die and core of synth-1 are fixed settings of the floorplan stage,
+       and their derivation is in the specification, section Floorplan. The
+       floorplan check compares both boxes with the frozen ones.
+     - CI floorplan check, passes, and fails on ``tests/cases/outline.tcl``
+       (die one site wider); locked ``die_area_um2`` goal met in run
+       signoff-5
+   * - L2
+     - The addend read enable of every bank stuck at 1 survived the mutant
+       run. It reads twelve idle banks at every addend edge, which no port
+       shows, but the power and IR estimates count 2.0 mW for an accessed
+       bank against 0.2 mW idle (6 banks on average instead of 3).
+     - medium
+     - The specification, section Pipeline (Bank enables), gives each bank's
+       chip and write enable in every cycle, around resets too. The
+       testbench predicts them and compares all sixteen banks at the SRAM
+       pins in every cycle, through its own bank model.
+     - every bench run, first ``+test=smoke``; default mutant draw 20 of 20
+       control mutants (run mutants-2), passes
+   * - L3
+     - The bench had seen one draw of mutants only.
+     - low
+     - Draws of seeds 2 and 3 were run. Five survivors got tests, five that
+       no port can see stay listed.
+     - run mutants-2: seed 2 30 of 30 and 19 of 20, seed 3 28 of 30 and 18
+       of 20, passes
+   * - L4
+     - DRC was judged on 74 of the 368 windows of 10 um.
+     - medium
+     - Four more draws of windows on the release layout.
+     - run drc-seeds-1: DRC_SEEDS_RESULT
+   * - L5
+     - No spare cells, so a metal-only fix after release had no gates.
+     - medium
+     - A spare stage after global placement places 44 groups of seven
+       gates, two scan flops and two ties over the logic band (specification,
+       section Spare cells).
+     - run rebuild-1 (484 spare cells), sign-off run signoff-5, passes
+   * - L6
+     - The run records gave slacks but no paths.
+     - low
+     - The record of the clean rebuild quotes the five worst setup paths at
+       SS and hold paths at FF from sign-off's own reports.
+     - runs/rebuild-1.rst
+   * - L7
+     - The typical corner's hold margin was first seen at sign-off, because
+       the ECO stage loaded only the slow and fast corners.
+     - low
+     - The ECO stage loads the typical corner and repairs hold over all
+       three.
+     - run rebuild-1 (ECO decision over SS, TT and FF), passes
+   * - L8
+     - CI took 22.7 to 26.5 minutes against a 20-minute aim.
+     - low
+     - The early run and the placed checks start when placement ends, the
+       floorplan cases run side by side, CI covers the flow through global
+       placement, and synthesis stops at the netlist.
+     - CI_TIME_RESULT

@@ -68,19 +68,82 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       }
     }
   }
+
+  # The router can stop (DRT-1231) on an untouched pin next to a new cell,
+  # whose old wire has no access point left. The short nets of the cells
+  # within a micron of a new or resized cell are taken up as well.
+  set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+  set changed_boxes {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set neighbour_nets 0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach changed_box $changed_boxes {
+      lassign $changed_box x0 y0 x1 y1
+      if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+        set near 1
+        break
+      }
+    }
+    if {!$near || [regexp {^(clkbuf|clkload|delaybuf|clock_)} [$inst getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || [dict exists $nets [$net getName]]} {
+        continue
+      }
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] <= 4 && [[$iterm getMTerm] getName] ne "CLK"} {
+        dict set nets [$net getName] $net
+        incr neighbour_nets
+      }
+    }
+  }
+
   dict for {name net} $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "ECO [llength $changed] cells added or resized, [dict size $nets] nets rerouted"
+  puts "ECO [llength $changed] cells added or resized, [dict size $nets] nets rerouted ($neighbour_nets beside them)"
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-  detailed_route \
-    -output_drc $build/reports/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+  # Should the router still stop on a pin without access, that pin's net is
+  # taken up too and the route is run again. The pin is read from this
+  # stage's log, which the make recipe writes.
+  set attempt 1
+  while {[catch {
+    detailed_route \
+      -output_drc $build/reports/eco_drc.rpt \
+      -droute_end_iter 64 \
+      -verbose 1
+  } message]} {
+    set channel [open $build/logs/eco.log]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {$message ne "DRT-1231" || $attempt >= 3 || ![llength $pins]} {
+      error "detailed route failed: $message"
+    }
+    foreach {line pin} $pins {
+      set separator [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
+      if {$inst eq "NULL"} {
+        error "detailed route failed on $pin, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "ECO attempt $attempt: [$net getName] taken up, its pin $pin had no access point"
+      }
+    }
+    incr attempt
+  }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose -report_file_name $build/reports/eco.check_placement.txt
   global_connect
