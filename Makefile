@@ -181,9 +181,10 @@ picture: $(BUILD)/final.odb
 # SIGN-OFF
 # Rebuilds every stage up to the GDS and the hand-off views, runs the whole
 # sign-off and then the project's own checks. It takes hours.
+# SIGNOFF_FLAGS passes --record or --release to the run.
 .PHONY: signoff
 signoff: final views
-	signoff run signoff/ulladulla.toml -j 8
+	signoff run signoff/ulladulla.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # LATER STAGES AND OWN CHECKS
