@@ -31,7 +31,7 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("ulladulla")
     layers = {name: layout.layer(index, 0) for index, name in enumerate(
-        ["die", "macro", "cell", "physical", "port", "flop"] + [unit for unit, _ in UNITS])}
+        ["die", "macro", "cell", "physical", "port", "flop"] + [unit for unit, _ in UNITS] + ["spare"])}
 
     rows = 0
     with open(arguments.tsv_file) as handle:
@@ -45,6 +45,8 @@ def main():
             layer = kind
             if kind == "flop":
                 layer = next((unit for unit, _ in UNITS if name.startswith(unit)), "flop")
+            if name.startswith("spare_"):
+                layer = "spare"
             if kind == "die":
                 outline = db.DBox(x0, y0, x1, y1)
                 frame = db.Region(outline.to_itype(layout.dbu)) - db.Region(outline.enlarged(-0.4, -0.4).to_itype(layout.dbu))
@@ -64,7 +66,7 @@ def main():
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
 
     colours = {"die": "#000000", "macro": "#7f7f7f", "cell": "#dddddd", "physical": "#f4f4f4",
-               "port": "#000000", "flop": "#bcbd22"}
+               "port": "#000000", "flop": "#bcbd22", "spare": "#000000"}
     colours.update(dict(UNITS))
     for name, number in layers.items():
         properties = lay.LayerPropertiesNode()
