@@ -2,15 +2,15 @@ name,figure,value
 ulladulla,bench_issue_interval,4
 ulladulla,bench_latency_cycles,12
 ulladulla,bench_modmul_cycles,8200
-ulladulla,cell_area_um2,6459.01
+ulladulla,cell_area_um2,6530.59
 ulladulla,core_area_um2,33561.3
 ulladulla,die_area_um2,35195.4
 ulladulla,excepted_endpoints,0
 ulladulla,exceptions,2
-ulladulla,hold_slack_ns,0.005639
+ulladulla,hold_slack_ns,0.005601
 ulladulla,period_ns,1.0666
-ulladulla,power_mw,61.4062
-ulladulla,setup_slack_ns,0.01098
+ulladulla,power_mw,61.6977
+ulladulla,setup_slack_ns,0.008021
 ulladulla,synth_cells,42196
 ulladulla,timed_endpoints,20800
-ulladulla,wire_length_um,545491
+ulladulla,wire_length_um,547073
