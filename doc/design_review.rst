@@ -179,7 +179,8 @@ under sign-off and the proof at the commit that the runs record names.
      - DRC was judged on 74 of the 368 windows of 10 um.
      - medium
      - Four more draws of windows on the release layout.
-     - run drc-seeds-1: DRC_SEEDS_RESULT
+     - run drc-seeds-1: seeds 2 to 5 on the GDS of rebuild-1, 0 judged
+       markers in each, 167 of 368 windows judged over five draws, passes
    * - L5
      - No spare cells, so a metal-only fix after release had no gates.
      - medium

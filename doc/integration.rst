@@ -7,7 +7,8 @@ It faces the core on its west edge and the L2 cache on its east edge, holds
 sixteen fakeram_256x64 banks in two rows along its north and south edges, and
 is fed from an M8 and M9 mesh whose M9 straps are its supply pins.
 
-The figures come from the layout of run eco-1, which run signoff-4 signed off.
+The figures come from the layout of run rebuild-1, which run signoff-5 signed
+off.
 The tables included below are generated from that layout and its hand-off
 views by ``make pin-table`` and ``make read-views``. The sign-off figures that
 no script regenerates are collected in `Figures of this layout`_.
@@ -116,26 +117,26 @@ obstruction.
      - value
      - run
    * - static IR drop of the block, VDD and VSS
-     - 1.13% and 1.13% (7.94 mV of 0.70 V)
-     - signoff-4
+     - 1.14% and 1.14% (8.01 mV of 0.70 V)
+     - signoff-5
    * - drop budget for each rail, chip and block together
      - 3% (21 mV)
      - specification
    * - left to the chip grid up to the block's M9 pins
-     - 1.87% (13.1 mV)
-     - signoff-4
+     - 1.86% (13.0 mV)
+     - signoff-5
    * - power on the workload at TT
-     - 61.4 mW (88 mA at 0.70 V)
-     - signoff-4
+     - 61.7 mW (88 mA at 0.70 V)
+     - signoff-5
    * - from the cells and the banks' Liberty (internal, switching, leakage)
-     - 29.4 mW (18.5, 8.7, 2.2)
-     - signoff-4
+     - 29.7 mW (18.7, 8.8, 2.2)
+     - signoff-5
    * - from the banks' estimate, 2.0 mW each while accessed
      - 32.0 mW
-     - signoff-4
+     - signoff-5
    * - the banks in all, Liberty and estimate
      - 41.6 mW
-     - signoff-4
+     - signoff-5
 
 The workload is one 4,096-bit Montgomery multiply run by the testbench in mode
 ``func`` at TT, with the activity of a simulation without cell delays, so
@@ -211,8 +212,8 @@ under `Outline and pins`_ gives each chain's length and ends, and
   written with it held so, and they have no arc on it.
 * Each mode holds ``scan_enable`` constant, so neither times it. The chip
   should switch it within the 5 ns that mode ``shift`` gives every input. With
-  it free, the earlier slow model of this layout gave it 318 ps of setup and
-  168 ps of hold against the clk pin (run views-1). Capture is not timed at
+  it free, the slow model of the earlier layout of run eco-1 gave it 318 ps of
+  setup and 168 ps of hold against the clk pin (run views-1). Capture is not timed at
   speed.
 * The scan flops are SDFH cells, which have only an inverting output. Each flop
   passes its scan input on inverted, so a chain of 276 flops delivers the
@@ -352,13 +353,26 @@ exactly the budgets with the block's own slack there. The chip should:
 
 The largest differences are listed in `Figures of this layout`_.
 
+Spare cells
+===========
+
+For metal-only changes the block carries 484 spare cells in 44 groups on an
+11 by 4 grid over the logic band between the bank rows (Ulladulla-MAC
+specification, section Spare cells). Each group has an inverter, a buffer,
+NAND2, NOR2, AOI22, OAI22 and AO22 gates, two SDFHx1 scan flops and two tie
+cells, named ``spare_ROW_COLUMN_*``. The gates' inputs are tied low and their
+outputs are open. The flops are clocked by ``clk`` through the tree and are on
+no scan chain. They show up in the netlist and in the power figures, and they
+draw no current beyond leakage and the flops' clock pins.
+
 Known limits and estimates
 ==========================
 
 * The banks are fakeram black boxes with a typical-only view. Their timing at
   SS and FF, their power and the IR drop are estimates.
-* DRC was judged on 74 of the die's 368 windows of 10 um, as sign-off draws
-  them. 22,590 markers in 15 rules that stock blocks break too were not
+* DRC was judged on 167 of the die's 368 windows of 10 um, over sign-off's
+  default draw and four more (run drc-seeds-1), with no judged marker. About
+  22,000 markers a draw in 16 rules that stock blocks break too were not
   judged. LVS is clean.
 * The IR drop is static, with the M9 pins held at the ideal supply. No
   dynamic drop was analysed.
@@ -384,27 +398,27 @@ tables renew themselves.
      - value
      - run
    * - setup slack at SS
-     - +11.0 ps
-     - signoff-4
+     - +8.0 ps
+     - signoff-5
    * - hold slack at SS, TT and FF
-     - +17.7, +8.9 and +5.6 ps
-     - signoff-4
+     - +12.3, +6.9 and +5.6 ps
+     - signoff-5
    * - mean clock arrival at the registers with the sign-off driver, SS, TT
        and FF
-     - 323.1, 240.0 and 194.7 ps
-     - signoff-4
+     - 314.9, 233.2 and 188.9 ps
+     - signoff-5
    * - port registers from the mean, SS
-     - 26.5 ps
-     - signoff-4
+     - 33.3 ps
+     - signoff-5
    * - worst clock-pin slew at the registers, TT
-     - 28.0 ps
-     - signoff-4
+     - 28.8 ps
+     - signoff-5
    * - clk pin slew with the sign-off driver, SS, TT and FF
-     - 77, 50 and 35 ps
-     - signoff-4
+     - 77, 50 and 36 ps
+     - signoff-5
    * - input slack the models overstate, setup and hold, SS
-     - up to 25.6 and 22.9 ps
-     - views-1
+     - up to 25.3 and 23.4 ps
+     - rebuild-1
    * - output hold slack the models overstate, SS and FF
-     - up to 181.1 and 108.4 ps (``l2_request_ready``)
-     - views-1
+     - up to 205.6 and 122.0 ps (``l2_request_*``)
+     - rebuild-1

@@ -146,3 +146,49 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (74 of 368 windows), 0 routing faults
      - 6,459
+   * - views-1
+     - `hand-off views and stand-in read <views-1.rst>`_
+     - views of eco-1 at SS, TT and FF, read in a stand-in top
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - mutants-2
+     - `bank enable check, three mutant draws <mutants-2.rst>`_
+     - RTL: default draw 30/30 and 20/20, seed 2 30/30 and 19/20, seed 3
+       28/30 and 18/20
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - rebuild-1
+     - `clean rebuild with the fixed outline and spare cells <rebuild-1.rst>`_
+     - GDS, views and own checks, from a fresh clone
+     - +5.7 (flow), +8.0 (sign-off)
+     - 0
+     - +12.3 (SS), +6.9 (TT), +5.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,531
+   * - signoff-5
+     - `sign-off of rebuild-1, recorded <rebuild-1.rst>`__
+     - sign-off of rebuild-1 with ``--record``: SIGNOFF PASS
+     - +8.0 (SS)
+     - 0
+     - +6.9 (TT), +5.6 (FF), +12.3 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - drc-seeds-1
+     - `four more DRC draws on rebuild-1 <drc-seeds-1.rst>`_
+     - DRC of seeds 2 to 5: PASS in each, 167 of 368 windows over five draws
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

@@ -34,19 +34,7 @@ proc edge_of {box} {
   return inside
 }
 
-proc table {channel title header rows} {
-  puts $channel ".. list-table:: $title"
-  puts $channel "   :header-rows: 1"
-  puts $channel ""
-  foreach row [concat [list $header] $rows] {
-    set first 1
-    foreach cell $row {
-      puts $channel [expr {$first ? "   * - $cell" : "     - $cell"}]
-      set first 0
-    }
-  }
-  puts $channel ""
-}
+source scripts/rst_table.tcl
 
 # SIGNAL PINS
 # Each port has one shape. Positions are the shape's centre along its edge.

@@ -234,19 +234,7 @@ if {[info exists ::env(READ_REPORTS)]} {
 }
 
 # TABLES FOR THE INTEGRATION NOTES
-proc table {channel title header rows} {
-  puts $channel ".. list-table:: $title"
-  puts $channel "   :header-rows: 1"
-  puts $channel ""
-  foreach row [concat [list $header] $rows] {
-    set first 1
-    foreach cell $row {
-      puts $channel [expr {$first ? "   * - $cell" : "     - $cell"}]
-      set first 0
-    }
-  }
-  puts $channel ""
-}
+source scripts/rst_table.tcl
 
 if {[info exists ::env(READ_TABLE)]} {
   set channel [open $::env(READ_TABLE) w]
