@@ -207,4 +207,6 @@ under sign-off and the proof at the commit that the runs record names.
      - The early run and the placed checks start when placement ends, the
        floorplan cases run side by side, CI covers the flow through global
        placement, and synthesis stops at the netlist.
-     - CI_TIME_RESULT
+     - ``.ci/run`` on a clean clone with an empty HOME: 16.6 minutes at commit
+       bdec431 with the machine to itself, 20.0 to 20.1 minutes with a
+       routing or sign-off run beside it (runs/ci-1.rst), passes

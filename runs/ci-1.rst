@@ -1,6 +1,6 @@
-===========================
+============================
 CI-1: where the CI time goes
-===========================
+============================
 
 ``.ci/run`` took 22.7 to 26.5 minutes on a clean clone with an empty HOME,
 against an aim of 20. The part logs of the run at commit 1b0c5b3 (26.5
@@ -44,9 +44,9 @@ minutes, with a sign-off run beside it) gave this timeline:
      - waited for the cases
 
 The flow itself is serial, and global placement is half of it. Running that
-stage at 12 threads instead of 4 took it from 11.9 to 11.5 minutes, so its
-time is in single-threaded repair and timing, and it can only shrink with a
-different placement. The rest of the time was waiting.
+stage at 12 threads instead of 4 took it from 11.9 to 11.5 minutes on a busy
+machine, so more threads do little for it, and it could only shrink with a
+different placement. Most of the rest was waiting.
 
 Changes
 =======
@@ -64,7 +64,7 @@ Runs
 ====
 
 Each run is ``.ci/run`` on a fresh clone of the named commit, with an empty
-HOME and the lock beside it. No run had the machine to itself.
+HOME and the lock beside it. Only the last run had the machine to itself.
 
 .. list-table::
    :header-rows: 1
@@ -90,10 +90,18 @@ HOME and the lock beside it. No run had the machine to itself.
      - 7 passed
      - 20.0 min (1,199 s)
      - the ECO routing of rebuild-1 at 12 threads
-   * - CI5_COMMIT
-     - CI5_PARTS
-     - CI5_TIME
+   * - 2a032c5
+     - 7 passed
+     - 20.1 min (1,204 s)
      - the release run at 8 cores
+   * - bdec431
+     - 7 passed
+     - 16.6 min (996 s)
+     - nothing
 
-At 570657b synthesis took 3.3 minutes, the stages to the scan flops 3.5,
-global placement 11.5, and the checks after it 1.6. CI5_SENTENCE
+At bdec431, alone on the machine, synthesis took 3.5 minutes (beside the
+function and formal parts, which ended at 2.8 and 4.1), the stages to the
+scan flops 3.2, global placement 8.6, and the checks after it 1.2. The
+commits after bdec431 change only documents and records. The margin to 20
+minutes is 3.4 minutes on a quiet machine and about none with a sign-off or
+routing run beside it, as the earlier rows show.

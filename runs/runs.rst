@@ -192,3 +192,21 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - 0 judged markers
      - n/a
+   * - release-1
+     - `release run on rebuild-1 <release-1.rst>`_
+     - ``signoff run --release`` on the layout of rebuild-1: SIGNOFF PASS
+     - +8.0 (SS)
+     - 0
+     - +6.9 (TT), +5.6 (FF), +12.3 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - ci-1
+     - `where the CI time goes <ci-1.rst>`_
+     - ``.ci/run`` on clean clones, through global placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
