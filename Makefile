@@ -139,7 +139,7 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function formal global ci-flow early checks-placed
+CI_PARTS = model function reset-check-function formal global ci-flow early checks-placed
 
 # The own checks that need no routed layout run on their bad cases against the
 # placed database; the rest need the final netlist (make checks).
@@ -179,13 +179,15 @@ picture: $(BUILD)/final.odb
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.tsv runs/layout.png --width 600
 
 # SIGN-OFF
-# Rebuilds every stage up to the GDS and the hand-off views, runs the whole
-# sign-off and then the project's own checks. It takes hours.
-# SIGNOFF_FLAGS passes --record or --release to the run.
+# Rebuilds every stage of release 1.0 up to the GDS and the hand-off views, runs
+# its whole sign-off and the project's own checks, and then does the same for
+# release 1.1, the reset check ECO on that layout (eco/reset_check.mk). It
+# takes hours. SIGNOFF_FLAGS passes --record or --release to both runs.
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/ulladulla.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory reset-check-signoff
 
 # LATER STAGES AND OWN CHECKS
--include flow/backend.mk scripts/checks.mk
+-include flow/backend.mk scripts/checks.mk eco/reset_check.mk

@@ -194,8 +194,11 @@ while ``rst_n`` is low.
 * After a reset of legal length every output is 0 until new traffic. From
   power-up the outputs mean nothing until the first reset has acted.
 * L2 requests accepted at or before R complete and are answered by R+7, while
-  ``rst_n`` is still low. Results sampled by R+2 are still delivered
-  (Ulladulla-MAC interface, section Reset in mid-transfer).
+  ``rst_n`` is still low. Results sampled by R+2 are still delivered, each
+  with its check pulse one edge later, and no check pulse comes after R+3
+  (Ulladulla-MAC interface, section Reset in mid-transfer). Release 1.0 lost
+  the check pulse of a result sampled at R+2, because its early reset cleared
+  the check register at that edge. Release 1.1 clears it one edge later.
 
 Scan
 ====

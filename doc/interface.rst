@@ -510,13 +510,24 @@ Instructions (with R as in `Reset`_):
 * A result whose ``result_valid`` is sampled at or before edge R+2 is
   delivered normally. No other result appears until new commands are
   accepted after the reset.
-* A check pulse that would be sampled at edge R+3 or later is not delivered,
-  so the check of the last delivered result may be lost.
+* Every delivered result has its check pulse, if any, one edge after it, as
+  in normal operation. The check of a result sampled at edge R+2 is sampled
+  at edge R+3. No check pulse is sampled at edge R+4 or later until new
+  commands are accepted, and ``check_error`` and ``check_code`` are 0 from
+  cycle R+3.
 * The destination window and fold limb of an instruction accepted before R
   whose write was due after edge R+1 hold either their old values or the
-  instruction's result.
+  instruction's result. Such an instruction's result and check are not
+  delivered, so a window written at edge R+2 may hold a result that was
+  never checked.
 * Every register returns to its reset value. Reset changes no other bank
   contents (Ulladulla-MAC specification, section Reset).
+
+Release 1.0 cleared the check register with the early reset at edge R+2,
+the edge at which the check of a result sampled at R+2 is loaded, and so
+dropped every check pulse due at edge R+3 or later. That result reached the
+core with no check report. Release 1.1 clears the check register one edge
+later (Ulladulla-MAC specification, section Reset).
 
 L2:
 

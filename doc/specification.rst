@@ -729,9 +729,11 @@ Reset
 
 ``rst_n`` is synchronous and active low, because the ASAP7 scan flops have no
 reset. It is registered in a chain of seven stages before it fans out. The
-second stage drives the early reset of the instruction path. The seventh
-drives the late reset of the L2 path, which leaves time for L2 requests
-accepted before the reset to drain with their responses.
+second stage drives the early reset of the instruction path. The third
+clears the check register, one edge later, so that the check of a result
+delivered at the early reset's edge is still reported. The seventh drives
+the late reset of the L2 path, which leaves time for L2 requests accepted
+before the reset to drain with their responses.
 
 ``rst_n`` must stay low for at least 8 consecutive edges. Seven edges fill
 every stage from any start state, and the last response of the L2 drain is
@@ -748,9 +750,13 @@ outstanding.
    * - issue register and valid bits of every launched instruction
      - early
      - instructions in flight are discarded
-   * - result and check registers
+   * - result register
      - early
      - outputs low
+   * - check register
+     - third stage
+     - outputs low from cycle R+3, after the check of a result sampled at
+       edge R+2
    * - carry registers, fold bits (both copies)
      - early
      - 0 with consistent residues
@@ -766,6 +772,11 @@ outstanding.
    * - bank contents
      - none
      - unchanged, except a write already due may or may not be made
+
+Release 1.0 cleared the check register with the early reset, at the edge at
+which the check of a result delivered at that edge is loaded, so that check
+was lost. Release 1.1 moves the register to the third stage (Ulladulla-MAC
+interface, section Reset in mid-transfer).
 
 The frame, the bank channels and the rotation network stay out of reset until
 the drain ends, because accepted L2 requests need them to finish and an

@@ -14,6 +14,7 @@ NETLIST ?= $(CHECKS_BUILD)/final.v
 VT_INPUT ?= $(FINAL_DB)
 BUS_DB ?= $(FINAL_DB)
 BUS_SPEF ?= $(BUILD)/final.spef
+BUS_OUTPUT ?= doc/bus_plan.rst
 
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) FLOW_VARS=$(ORFS_VARS) FLOW_BUILD=$(BUILD) DESIGN_NAME=ulladulla
 CHECK_OPENROAD = $(CHECK_ENV) openroad -no_init -no_splash -exit
@@ -92,7 +93,7 @@ vt-share-bad: $(ORFS_VARS)
 # BUS PLAN
 # BUS_SPEF= (empty) takes placement-estimated parasitics on a placed database.
 bus-plan: $(BUS_DB) $(BUS_SPEF)
-	@$(call logged,BUS_DB=$(BUS_DB) BUS_SPEF=$(BUS_SPEF) BUS_OUTPUT=doc/bus_plan.rst $(CHECK_OPENROAD) scripts/bus_plan.tcl,$(CHECKS_LOGS)/bus_plan.log)
+	@$(call logged,BUS_DB=$(BUS_DB) BUS_SPEF=$(BUS_SPEF) BUS_OUTPUT=$(BUS_OUTPUT) $(CHECK_OPENROAD) scripts/bus_plan.tcl,$(CHECKS_LOGS)/bus_plan.log)
 
 bus-plan-bad: $(BUS_DB)
 	$(call rejects,tests/cases/bus_plan.spef,BUS_DB=$(BUS_DB) BUS_SPEF=tests/cases/bus_plan.spef BUS_OUTPUT=$(CHECKS_BUILD)/bus_plan_bad.rst $(CHECK_OPENROAD) scripts/bus_plan.tcl)

@@ -32,4 +32,35 @@ foreach bterm [$block getBTerms] {
     puts $out "port\t[$bterm getName]\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
   }
 }
+
+# MARKED NETS
+# With LAYOUT_NETS (a file of net names), the wires of those nets and the cells
+# on them are listed as well, for a picture of an ECO.
+if {[info exists ::env(LAYOUT_NETS)] && $::env(LAYOUT_NETS) ne ""} {
+  set channel [open $::env(LAYOUT_NETS)]
+  set names [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "no net $name in $::env(LAYOUT_DB)"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      error "net $name has no wire"
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set box [odb::dbShape]
+    while {[$shapes next $box]} {
+      if {![$box isVia]} {
+        puts $out "wire\t$name\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      puts $out "marked\t[[$iterm getInst] getName]\t[um [$cell xMin]]\t[um [$cell yMin]]\t[um [$cell xMax]]\t[um [$cell yMax]]"
+    }
+  }
+}
 close $out

@@ -23,6 +23,7 @@ def main():
     parser.add_argument("tsv_file")
     parser.add_argument("png_file")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--zoom", action="store_true", help="frame the marked nets only")
     arguments = parser.parse_args()
     if not os.path.isfile(arguments.tsv_file):
         sys.exit(f"no box list at {arguments.tsv_file}")
@@ -31,9 +32,10 @@ def main():
     layout.dbu = 0.001
     top = layout.create_cell("ulladulla")
     layers = {name: layout.layer(index, 0) for index, name in enumerate(
-        ["die", "macro", "cell", "physical", "port", "flop"] + [unit for unit, _ in UNITS] + ["spare"])}
+        ["die", "macro", "cell", "physical", "port", "flop"] + [unit for unit, _ in UNITS] + ["spare", "marked", "wire"])}
 
     rows = 0
+    marked = db.DBox()
     with open(arguments.tsv_file) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
@@ -47,6 +49,10 @@ def main():
                 layer = next((unit for unit, _ in UNITS if name.startswith(unit)), "flop")
             if name.startswith("spare_"):
                 layer = "spare"
+            # Wires and marked cells are widened to stay visible at the picture's scale.
+            if kind in ("wire", "marked"):
+                box = box.enlarged(0.25, 0.25)
+                marked += box
             if kind == "die":
                 outline = db.DBox(x0, y0, x1, y1)
                 frame = db.Region(outline.to_itype(layout.dbu)) - db.Region(outline.enlarged(-0.4, -0.4).to_itype(layout.dbu))
@@ -66,7 +72,7 @@ def main():
     view.cellview(index).cell = view.cellview(index).layout().top_cell()
 
     colours = {"die": "#000000", "macro": "#7f7f7f", "cell": "#dddddd", "physical": "#f4f4f4",
-               "port": "#000000", "flop": "#bcbd22", "spare": "#000000"}
+               "port": "#000000", "flop": "#bcbd22", "spare": "#000000", "marked": "#000000", "wire": "#e41a1c"}
     colours.update(dict(UNITS))
     for name, number in layers.items():
         properties = lay.LayerPropertiesNode()
@@ -78,6 +84,10 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     view.zoom_fit()
+    if arguments.zoom:
+        if marked.empty():
+            sys.exit(f"{arguments.tsv_file} marks no net")
+        view.zoom_box(marked.enlarged(8.0, 8.0))
     view.save_image(arguments.png_file, arguments.width, int(arguments.width / 1.45))
 
 
