@@ -6,7 +6,9 @@ Before design work started, the plan was reviewed by reviewers who had no
 part in it and read only the requirements and the plan. They worked concrete
 cases through it and reported only faults they could show, each with its
 failing case. The R2 rows come from a second review of the revised plan, and
-the L rows from a reading of the first signed-off layout and its records. Every
+the L rows from a reading of the first signed-off layout and its records. The E
+rows come from a review of the reset check ECO plan against release 1.0 and its
+synthesized netlist. Every
 fix below is part of the specification. "Passes" refers to the testbench run
 under sign-off and the proof at the commit that the runs record names.
 
@@ -210,3 +212,56 @@ under sign-off and the proof at the commit that the runs record names.
      - ``.ci/run`` on a clean clone with an empty HOME: 16.6 minutes at commit
        bdec431 with the machine to itself, 20.0 to 20.1 minutes with a
        routing or sign-off run beside it (runs/ci-1.rst), passes
+   * - E1
+     - The reset case with R = A+10 (a MAC with an injected modulo-7 failure,
+       result sampled at R+2) fails once the fix is in, because the bench's
+       reset monitor deleted every expected check at cycle R+2 before it
+       compared. A case for each check bit was missing.
+     - high
+     - The bench patch keeps the check due at R+3. A new section of
+       ``+test=reset`` makes each check bit (fold, own and other carry
+       register, modulo 7 and 15) fail alone at R = A+10 and expects its code
+       at R+3 and zero after. R = A+9 still expects no result and no pulse.
+     - The patched bench fails on the release RTL (code 10 expected at R+3)
+       and passes on the patched RTL and, under sign-off, on the ECO netlist
+       (gate-level simulation), run signoff-reset-check-1, passes
+   * - E2
+     - The plan's edit rule fits no gate of the mapped netlist. The check
+       register's reset and its no-MAC-at-stage-11 term are one OR2, so moving
+       its output net would drop the stage-11 term.
+     - high
+     - The ECO script moves the OR2's reset input to the stage-3 QN, and
+       stops unless that gate reaches only the nine D inputs and its reset
+       input comes from reset stage 2. The edited netlist is proved against
+       the patched RTL before routing.
+     - Equivalence of the edited netlist, run reset-check-1. Three bad cases
+       (``make reset-check-bad``): a gate with a tenth load, a reset from the
+       wrong stage and the output-net edit are each rejected, passes
+   * - E3
+     - The interface, the specification's reset table and the integration
+       notes would contradict the ECO.
+     - low
+     - All three describe release 1.1 and say what release 1.0 did.
+     - Interface, section Reset in mid-transfer; specification, section
+       Reset; integration notes, section Reset
+   * - E4
+     - With R = A+9 the window written at R+2 holds a result that is never
+       delivered or checked.
+     - low
+     - The interface says that such a window may hold an unchecked result.
+     - Interface, section Reset in mid-transfer
+   * - E5
+     - The router moves neighbouring wires in an ECO, and the release has
+       little setup and hold margin.
+     - low
+     - Only the two touched nets lose their wires, and every corner's setup,
+       hold, slew and drop is compared with the release's.
+     - runs/reset-check-1.rst
+   * - E6
+     - Names would clash with the flow's ECO stage, and the change had no
+       targets of its own.
+     - low
+     - The ECO builds under ``build/reset_check`` with its own make targets,
+       configuration and run names. Its goals hold cells added, removed,
+       moved and resized at 0.
+     - Run signoff-reset-check-1 (frozen check and goals), passes

@@ -129,6 +129,7 @@ reset-check-signoff: reset-check reset-check-views
 reset-check-checks: $(RC)/final.odb $(RC)/final.spef
 	$(MAKE) --no-print-directory -f scripts/checks.mk checks BUILD=$(RC) ORFS_VARS=$(ORFS_VARS) \
 	  SCAN_CHAINS=$(BUILD)/scan_chains.txt BUS_OUTPUT=$(RC)/bus_plan.rst
+	$(MAKE) --no-print-directory reset-check-bad
 
 # The ECO's lock, design and bench checks on the patched copy, for CI.
 reset-check-function: $(RC_SOURCES)/applied

@@ -49,12 +49,16 @@ if {[info exists ::env(LAYOUT_NETS)] && $::env(LAYOUT_NETS) ne ""} {
     if {$wire eq "NULL"} {
       error "net $name has no wire"
     }
-    set shapes [odb::dbWireShapeItr]
-    $shapes begin $wire
-    set box [odb::dbShape]
-    while {[$shapes next $box]} {
-      if {![$box isVia]} {
-        puts $out "wire\t$name\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set box [odb::dbWirePathShape_shape_get $path_shape]
+        if {![$box isVia]} {
+          puts $out "wire\t$name\t[um [$box xMin]]\t[um [$box yMin]]\t[um [$box xMax]]\t[um [$box yMax]]"
+        }
       }
     }
     foreach iterm [$net getITerms] {

@@ -75,6 +75,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The patched bench on release 1.0's check reset must fail.
+[[fault]]
+patch = "eco/faults/early_check_reset.patch"
+fails = "bench:run/test=reset"
+
 # Hand-off abstract and timing models of release 1.1, committed under
 # views/reset_check/ by make reset-check-views-commit.
 
