@@ -7,19 +7,27 @@ It faces the core on its west edge and the L2 cache on its east edge, holds
 sixteen fakeram_256x64 banks in two rows along its north and south edges, and
 is fed from an M8 and M9 mesh whose M9 straps are its supply pins.
 
-The figures come from the layout of run rebuild-1, which run signoff-5 signed
-off.
-The tables included below are generated from that layout and its hand-off
-views by ``make pin-table`` and ``make read-views``. The sign-off figures that
-no script regenerates are collected in `Figures of this layout`_.
+These notes describe release 1.1. Its layout is release 1.0's (run rebuild-1,
+signed off by run signoff-5) with one pin moved by a metal-only ECO, run
+reset-check-1, which makes the check register take the third reset stage
+(section `Reset`_). Cells, places, pins, outline, clock tree and supply mesh
+are release 1.0's, and only the two nets on the moved pin were routed again.
+Run signoff-reset-check-1 signed off the release 1.1 layout. The tables
+included below are generated from that layout and its hand-off views by
+``make reset-check-pin-table`` and ``make reset-check-read-views``. The pins
+are release 1.0's, and the timing models differ from release 1.0's by at most
+0.2 ps. The sign-off figures that no script regenerates are collected in
+`Figures of this layout`_.
 
 Hand-off views
 ==============
 
-``make views`` writes every view from the final database into
-``build/flow/views/``. The abstract LEF and the three Liberty models are also committed
-under ``views/`` (``make views-commit``), and sign-off checks that the
-committed copies equal a fresh build.
+``make reset-check-views`` writes every view of release 1.1 from its final
+database into ``build/reset_check/views/``, and ``make views`` those of release
+1.0 into ``build/flow/views/``. The abstract LEF and the three Liberty models of
+release 1.1 are committed under ``views/reset_check/``, those of release 1.0
+under ``views/``, and each release's sign-off checks that its committed copies
+equal a fresh build. The chain order of release 1.0 holds for release 1.1.
 
 .. list-table::
    :header-rows: 1

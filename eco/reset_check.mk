@@ -22,7 +22,7 @@ RC_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=fl
 
 .PHONY: reset-check reset-check-sources reset-check-synth reset-check-edit reset-check-proof \
 	reset-check-views reset-check-views-commit reset-check-signoff reset-check-checks reset-check-function \
-	reset-check-picture reset-check-bad
+	reset-check-picture reset-check-bad reset-check-pin-table reset-check-read-views
 
 reset-check: $(RC)/final.odb $(RC)/final.spef $(RC)/final.gds
 reset-check-sources: $(RC_SOURCES)/applied
@@ -89,7 +89,7 @@ $(RC)/final.gds: $(RC)/final.def scripts/def_paths.py
 # HAND-OFF VIEWS
 # The release's view scripts, on the ECO's database, into build/reset_check/views.
 RC_VIEWS = $(RC)/views
-RC_VIEW_FILES = $(addprefix $(RC_VIEWS)/,ulladulla.gds ulladulla.lef ulladulla.v func.sdc shift.sdc \
+RC_VIEW_FILES = $(addprefix $(RC_VIEWS)/,ulladulla.gds ulladulla.lef ulladulla.v scan_chains.txt func.sdc shift.sdc \
 	$(VIEW_MODELS) $(VIEW_MODELS:.lib=.spef))
 RC_VIEW_OPENROAD = VIEW_DIR=$(RC_VIEWS) FLOW_BUILD=$(RC) FLOW_VARS=$(ORFS_VARS) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit
@@ -98,6 +98,11 @@ RC_HEADER = sed -i '1s/make views/make reset-check-views/'
 reset-check-views: $(RC_VIEW_FILES)
 
 $(RC_VIEWS)/ulladulla.gds: $(RC)/final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+# No cell moved, so the chains are release 1.0's.
+$(RC_VIEWS)/scan_chains.txt: $(BUILD)/scan_chains.txt
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -170,3 +175,20 @@ reset-check-case-%: $(BUILD)/final.odb eco/reset_check.tcl
 	  grep -qF -- "$$expected" $$log || { echo "$*: failed without '$$expected', see $$log"; exit 1; }; \
 	fi; \
 	echo "$*: rejected as expected ($$expected)"
+
+# INTEGRATION NOTES
+# The integration notes describe release 1.1, so their generated tables come
+# from its layout and views (make pin-table and make read-views write release
+# 1.0's).
+reset-check-pin-table: $(RC)/final.odb $(RC_VIEWS)/ulladulla.lef $(RC_VIEWS)/scan_chains.txt scripts/pin_table.tcl
+	PIN_DB=$(RC)/final.odb PIN_LEF=$(RC_VIEWS)/ulladulla.lef PIN_CHAINS=$(RC_VIEWS)/scan_chains.txt \
+	  PIN_OUTPUT=doc/integration_pins.rst FLOW_BUILD=$(RC) FLOW_VARS=$(ORFS_VARS) \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit scripts/pin_table.tcl 2>&1 | tee $(RC)/logs/pin_table.log
+	sed -i '1s/make pin-table from the final database/make reset-check-pin-table from the release 1.1 database/' doc/integration_pins.rst
+
+reset-check-read-views: views/reset_check/ulladulla.lef $(addprefix views/reset_check/,$(VIEW_MODELS)) \
+	$(foreach corner,$(VIEW_CORNERS),$(RC_VIEWS)/ulladulla_$(corner).figures.txt) scripts/read_views.tcl
+	READ_DIR=views/reset_check READ_REPORTS=$(RC_VIEWS) READ_TABLE=doc/integration_model.rst \
+	  FLOW_BUILD=$(RC) FLOW_VARS=$(ORFS_VARS) \
+	  openroad -threads $(NUM_CORES) -no_init -no_splash -exit scripts/read_views.tcl 2>&1 | tee $(RC)/logs/read_views.log
+	sed -i '1s/make read-views from the committed LEF/make reset-check-read-views from the committed release 1.1 LEF/' doc/integration_model.rst

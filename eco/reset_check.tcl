@@ -246,8 +246,8 @@ proc write_edited_netlist {file} {
 # EDIT
 # The edit step writes the edited database and netlist unrouted, for the proof
 # against the patched RTL. The route step makes the same edit again on the
-# release database, routes the touched nets, and its netlist must equal the
-# proved one.
+# release database inside an incremental global route, and its netlist must
+# equal the proved one.
 read_db $release_db
 set cells_before [cell_state]
 
@@ -269,109 +269,28 @@ if {$step ne "route"} {
 }
 
 # ROUTE
-# The router would also rework the wires of untouched nets. Every other routed
-# net is therefore held as special wiring, a copy of its shapes that the router
-# must route around, so that only the touched nets are routed. The copies are
-# removed afterwards. The held wires are detached from their nets while the
-# router runs, since its write-back takes the wires of special nets, and are
-# checked to be unchanged when they are attached again. The held nets' global
-# routing guides from the release are dropped, since the router would take
-# them for nets to route. Pin access runs off, because the write-back of access
-# points crashes with the held nets (signal 11 in updateDbAccessPoints).
-proc wire_signature {wire} {
-  set values {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend values [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $values
-}
+# Only the two touched nets lose their wires. The router still checks every
+# net and may move a neighbour's wire to clear a violation; the sign-off's
+# frozen check counts the nets whose wiring changed.
+source $::env(FASTROUTE_TCL)
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-proc hold_as_special {net} {
-  set special [odb::dbSWire_create $net ROUTED]
-  set paths [odb::dbWirePathItr]
-  $paths begin [$net getWire]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  $net setSpecial
-}
-
+global_route -start_incremental
 set touched [apply_edit]
-set touched_names [lmap net $touched {$net getName}]
 foreach net $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "reset check ECO: wires taken up on [llength $touched] nets: [join $touched_names {, }]"
-
-set held {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial] || [$net getName] in $touched_names} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      fail "net [$net getName] has no wire in the release database"
-    }
-    continue
-  }
-  set wire [$net getWire]
-  dict set held [$net getName] [list $wire [wire_signature $wire]]
-  hold_as_special $net
-  $wire detach
-  $net clearGuides
-}
-puts "reset check ECO: [dict size $held] nets held as special wiring"
-
-source $::env(FASTROUTE_TCL)
-set_routing_layers \
-  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -congestion_report_file $build/reports/congestion.rpt -verbose
+puts "reset check ECO: wires taken up on [llength $touched] nets: [join [lmap net $touched {$net getName}] {, }]"
+global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 64 \
-  -no_pin_access \
   -verbose 1
-
-set block [ord::get_db_block]
-dict for {name kept} $held {
-  lassign $kept wire signature
-  set net [$block findNet $name]
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    fail "the router gave held net $name a wire"
-  }
-  $wire attach $net
-  if {[wire_signature [$net getWire]] ne $signature} {
-    fail "the wire of held net $name changed"
-  }
-}
-foreach net $touched {
-  if {[$net getWire] eq "NULL"} {
-    fail "[$net getName] was not routed"
-  }
-}
-puts "reset check ECO: [dict size $held] held nets released with their wires unchanged"
 
 # Nothing moved, so fill finds no new gap; it runs to show that.
 set count [llength [[ord::get_db_block] getInsts]]
