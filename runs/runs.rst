@@ -210,3 +210,60 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - reset-check-1
+     - `routing of the reset check ECO, attempts <reset-check-2.rst>`_
+     - ECO layouts on rebuild-1 with the other nets held as special wiring;
+       run signoff-reset-check-1 failed one M3 corner-to-corner marker
+     - +8.1 (SS)
+     - 0
+     - +5.6 (FF)
+     - 0
+     - 1 judged marker (M3.S.6)
+     - 6,531
+   * - rebuild-2
+     - `release 1.0 rebuilt from a fresh clone <release-2.rst>`_
+     - GDS and views, final DEF equal to rebuild-1's
+     - +8.0 (sign-off)
+     - 0
+     - +12.3 (SS), +6.9 (TT), +5.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,531
+   * - signoff-6
+     - `sign-off of rebuild-2, recorded <release-2.rst>`__
+     - sign-off with ``--record`` and ``make checks``: SIGNOFF PASS
+     - +8.0 (SS)
+     - 0
+     - +6.9 (TT), +5.6 (FF), +12.3 (SS)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - reset-check-2
+     - `reset check ECO, release 1.1 <reset-check-2.rst>`__
+     - one pin moved on rebuild-2's final database; the incremental
+       router took up two nets and changed the wiring of 101 in all
+     - +6.2 (SS)
+     - 0
+     - +12.2 (SS), +6.9 (TT), +4.3 (FF)
+     - 0
+     - 0 (router)
+     - 6,531
+   * - signoff-reset-check-2
+     - `sign-off of reset-check-2, recorded <reset-check-2.rst>`__
+     - sign-off of release 1.1 with ``--record`` and the checks on its layout:
+       SIGNOFF PASS
+     - +6.2 (SS)
+     - 0
+     - +12.2 (SS), +6.9 (TT), +4.3 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - release-2
+     - `release run of release 1.1 <release-2.rst>`__
+     - ``signoff run --release`` of the ECO's configuration: SIGNOFF PASS
+     - +6.2 (SS)
+     - 0
+     - +12.2 (SS), +6.9 (TT), +4.3 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531

@@ -14,3 +14,18 @@ ulladulla,setup_slack_ns,0.008021
 ulladulla,synth_cells,42196
 ulladulla,timed_endpoints,20800
 ulladulla,wire_length_um,547073
+ulladulla_reset_check,bench_issue_interval,4
+ulladulla_reset_check,bench_latency_cycles,12
+ulladulla_reset_check,bench_modmul_cycles,8200
+ulladulla_reset_check,cell_area_um2,6530.59
+ulladulla_reset_check,core_area_um2,33561.3
+ulladulla_reset_check,die_area_um2,35195.4
+ulladulla_reset_check,excepted_endpoints,0
+ulladulla_reset_check,exceptions,2
+ulladulla_reset_check,hold_slack_ns,0.004324
+ulladulla_reset_check,period_ns,1.0666
+ulladulla_reset_check,power_mw,61.6969
+ulladulla_reset_check,setup_slack_ns,0.006193
+ulladulla_reset_check,synth_cells,42196
+ulladulla_reset_check,timed_endpoints,20800
+ulladulla_reset_check,wire_length_um,547082

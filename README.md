@@ -7,6 +7,9 @@ to the banks and the high 64 bits to the carry register and the core. Residues m
 register and fold. The block is flat in ASAP7, clocked at 937.5 MHz, with a 64 x 64 radix-4 Booth array that takes one
 limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit Montgomery multiply takes 8,200 cycles.
 
+The current release is 1.1: release 1.0's layout with one pin moved by a metal-only ECO, so that a result delivered
+as a reset starts still gets its check pulse (section Release 1.1 below).
+
 ![layout](runs/layout.png)
 
 Release layout (run rebuild-1): banks in dark grey along the north and south edges, cells in light grey, flops coloured
@@ -15,33 +18,37 @@ check, brown carry registers), spare cells in black.
 
 ## Targets and results
 
-Run signoff-5, the whole sign-off on the GDS of run rebuild-1 (a clean rebuild from a fresh clone with the outline
-fixed at RTL freeze and 484 spare cells), ended in **SIGNOFF PASS**, and the project's own checks (`make checks`) passed
-on the same layout. The DRC deck judged 167 of the die's 368 windows of 10 um over sign-off's default draw and four more
-(run drc-seeds-1) and found no judged marker; about 22,000 markers a draw in 16 rules that stock blocks break too were
-not judged. The banks are fakeram black boxes with typical-only timing, so slack through them, power and IR drop are
+The table gives release 1.1's figures. Run signoff-reset-check-2, the whole sign-off of the ECO's GDS in a fresh clone,
+ended in **SIGNOFF PASS**, and the project's own checks passed on the same layout. Release 1.0's figure stands beside
+it where the ECO moved it (runs signoff-5 and signoff-6 gave the same figures). The DRC deck judged sign-off's default
+draw of 74 of the die's 368 windows of 10 um on release 1.1 and found no judged marker. On release 1.0 it judged 167
+windows over five draws (run drc-seeds-1). About 22,000 markers a draw in 16 rules that stock blocks break too were not
+judged. The banks are fakeram black boxes with typical-only timing, so slack through them, power and IR drop are
 estimates.
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +8.0 ps | signoff-5 |
-| hold at SS and FF | slack >= 0 | +12.3 ps at SS, +5.6 ps at FF (+6.9 ps at TT) | signoff-5 |
-| port registers | within sign-off's skew window | 33.3 ps from the mean arrival (window 53.3 ps) | signoff-5 |
-| clock-pin slew | at most 60 ps at TT | 28.8 ps | signoff-5 |
-| slew and capacitance | Liberty limits, every corner | none over (worst slew 319.6 ps at SS, limit 320 ps) | signoff-5 |
-| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-5 (bench, gatesim) |
-| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-5 (bench, gatesim) |
-| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-5 (bench, gatesim) |
-| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,915 placed (484 of them spare cells) | synth-1, signoff-5 |
-| SLVT share | at most 28% of cells | 17.4% | rebuild-1 (`make checks`) |
-| floorplan | 1.5:1, 50% starting utilization, outline fixed at RTL freeze | die 228.690 x 153.900 um (35,195.4 um2, the locked goal), core 224.37 x 149.58 um, 53.4% final | signoff-5 |
-| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-5 |
-| static IR drop | within 3% per rail | 1.14% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-5 |
-| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | rebuild-1 (`make checks`) |
-| DRC and LVS | no class beyond a stock block's | 0 judged markers on 167 of 368 windows, LVS clean | signoff-5, drc-seeds-1 |
-| sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS; `--release` passed too | signoff-5, release-1 |
+| target | limit | release 1.1 | run | release 1.0 |
+| --- | --- | --- | --- | --- |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +6.2 ps | signoff-reset-check-2 | +8.0 ps |
+| hold at SS and FF | slack >= 0 | +12.2 ps at SS, +4.3 ps at FF (+6.9 ps at TT) | signoff-reset-check-2 | +12.3, +5.6 (+6.9) ps |
+| port registers | within sign-off's skew window | 34.5 ps from the mean arrival (window 53.3 ps) | signoff-reset-check-2 | 33.3 ps |
+| clock-pin slew | at most 60 ps at TT | 28.8 ps | signoff-reset-check-2 | |
+| slew and capacitance | Liberty limits, every corner | none over (worst slew 319.6 ps at SS, limit 320 ps) | signoff-reset-check-2 | |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
+| check of every delivered result | a pulse one edge after each result, also around a reset | the result sampled at R+2 has its pulse at R+3 | signoff-reset-check-2 (bench, gatesim) | lost |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,915 placed (484 of them spare cells) | signoff-reset-check-2 | |
+| SLVT share | at most 28% of cells | 17.4% | release-2 (`make reset-check-checks`) | |
+| floorplan | 1.5:1, 50% starting utilization, outline fixed at RTL freeze | die 228.690 x 153.900 um (35,195.4 um2, the locked goal), core 224.37 x 149.58 um, 53.4% final | signoff-reset-check-2 | |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0, with 101 nets rerouted | signoff-reset-check-2 (frozen) | |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-reset-check-2 | |
+| static IR drop | within 3% per rail | 1.14% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-reset-check-2 | |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | release-2 (`make reset-check-checks`) | |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on 74 of 368 windows, LVS clean | signoff-reset-check-2 | 0 on 167 windows |
+| sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS; `--release` passed too | signoff-reset-check-2, release-2 | signoff-5, release-1 |
 
-Power on the Montgomery workload is 61.7 mW at TT, 41.6 mW of it the banks' estimate (run signoff-5). The setup margin
+Power on the Montgomery workload is 61.7 mW at TT, 41.6 mW of it the banks' estimate (runs signoff-5 and
+signoff-reset-check-2). In release 1.0 the setup margin
 is set by the west input budget: `issue_valid` arrives 65% of the period after the mean clock arrival and reaches the
 multiplier register's load enable through a fanout of 22, while that register is clocked 55 ps before the mean
 (runs/rebuild-1.rst quotes the five worst setup and hold paths). The ECO stage decides and repairs hold over SS, TT and
@@ -49,13 +56,66 @@ FF, so every corner that sign-off checks is seen in the flow first. Run records 
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
+## Release 1.1
+
+![rerouted nets](runs/reset_check_zoom.png)
+
+The two nets on the moved pin in release 1.1 (run reset-check-2), in red, with the cells on them in black.
+
+Release 1.1 is commit 5633ec0. It changes one thing against release 1.0: the check register (`check_error` and
+`check_code`) takes reset stage 3 in place of the early reset. Release 1.0 cleared the register with the early reset
+at edge R+2, the edge at which the check of a result sampled at R+2 is loaded, so a result whose check failed could
+reach the core with no report. In release 1.1 every delivered result has its check pulse one edge after it, also
+around a reset, no pulse comes at R+4 or later, and every output is still 0 after a reset of legal length. Results,
+bank writes and the L2 drain around a reset are unchanged (Ulladulla-MAC interface, section Reset in mid-transfer).
+
+The change is a metal-only ECO on release 1.0's final database. `eco/rtl.patch` and `eco/tb.patch` are applied to
+copies of `rtl/` and `tb/` under `build/reset_check/src`, and the patched RTL is synthesised as the reference netlist
+for equivalence. `eco/reset_check.tcl` finds the OR2 that combines the stage-11 term with the reset in the check
+register's D cones, stops unless it reaches only the nine D inputs and takes its reset from stage 2, moves that one
+input to the stage-3 flop, has sign-off prove the edited netlist against the patched RTL, and then reroutes the two
+touched nets. No cell was added, removed, moved or resized, and sign-off's frozen check
+(`signoff/ulladulla_reset_check.toml`) holds ports, pins, pin order, outline, base layers, clock tree and the M8 and M9
+mesh to release 1.0's database. The router took up the wires of the two touched nets and changed the
+wiring of 101 nets in all, about 50 of them clock nets, which cost 1.8 ps of setup at SS and 1.3 ps of hold at FF
+against release 1.0. Holding the other nets as special wiring, to keep them in place, left end-of-line and corner
+misses that the router does not see, so it was not used (open, below). The record is [runs/reset-check-2.rst](runs/reset-check-2.rst), with
+a picture of the rerouted nets.
+
+The release check ran in a fresh clone with `build/` linked to an empty folder (runs/release-2.rst). Release 1.0
+was rebuilt to the same DEF as run rebuild-1 (run rebuild-2), its sign-off with `--record` passed (run signoff-6) and
+`make checks` passed. The ECO's sign-off with `--record` gave SIGNOFF PASS with 31 checks passed (run
+signoff-reset-check-2), `make reset-check-checks` passed on its layout with the three bad cases rejected, and
+`signoff run signoff/ulladulla_reset_check.toml --release` passed with nothing open (run release-2). These ran as the
+separate steps of `make signoff` rather than as one command, so that the ECO could be built while release 1.0 was
+signed off. The patched testbench fails on release 1.0's check reset (sign-off's fault entry) and passes on the
+patched RTL and the ECO's netlist, the mutant draw caught 30 of 30 and 20 of 20, and the edited netlist was proved
+equal to the patched RTL before routing.
+
+Open in release 1.1, and stated in the documents:
+
+- The router's moves of 99 untouched nets cost 1.8 ps of setup and 1.3 ps of hold. Holding only the clock nets as
+  special wiring was not tried.
+- The check register's reset can no longer be seen at the ports (the early reset already clears its input), so a
+  mutant that removes it would survive any test at the ports.
+- DRC of the ECO's layout was judged on sign-off's default draw of 74 windows only.
+- After a random power-up, release 1.1 may show one meaningless check pulse at R+3 of the first reset. The interface
+  leaves outputs undefined until then, and no gate-level run from a random start checked it.
+- The open items of release 1.0 below stand for 1.1 too.
+
+Build it with `make reset-check`, which starts from `build/flow/final.odb` and writes only under `build/reset_check/`,
+and `make reset-check-views`, which writes the views into `build/reset_check/views/`. The abstract LEF and the timing
+models of release 1.1 are committed in `views/reset_check/`. `make signoff` builds and signs off release 1.0 and then
+release 1.1. Release 1.0 stays buildable: `rtl/`, `flow/` and its configuration are unchanged, and `make final` rebuilds
+it exactly.
+
 ## Release 1.0
 
 Release 1.0 is commit 2a032c5: the layout of run rebuild-1 and its views, signed off by run signoff-5 and checked by
 run release-1, `signoff run signoff/ulladulla.toml --release`, which passed with nothing open (SIGNOFF PASS, 30 checks passed, the record within 2% of signoff-5). The layout stages ran from a fresh
 clone at commits da094b8 to 570657b, and the commits after 570657b change no input of the layout (the views were
-written from it, then the sign-off record, records and documents). Every figure in the table above comes from those
-runs.
+written from it, then the sign-off record, records and documents). The release 1.0 column of the table above comes
+from those runs.
 
 Closed in this release: the outline is fixed and checked, 484 spare cells are placed for metal-only changes, the
 testbench checks every bank's enables at the SRAM pins, three mutant draws were run, the ECO stage sees every corner
@@ -72,8 +132,8 @@ Open, and stated in the documents:
   they overstate slack at the interfaces; the integration notes give the margins the chip must keep.
 - The worst data slew is 319.6 ps at SS against the 320 ps limit.
 
-To rebuild the release from a fresh clone with the installed tools: `make signoff` (about three and a half hours), or `make final`
-and then `make views`. The views land in `build/flow/views/`, and the committed abstract LEF and timing models are in
+To rebuild the release from a fresh clone with the installed tools: `make final` and then `make views` (`make signoff`
+goes on to sign off both releases). The views land in `build/flow/views/`, and the committed abstract LEF and timing models are in
 `views/`.
 
 ## RTL freeze
@@ -82,6 +142,9 @@ The RTL is frozen at commit 58985ac: `rtl/`, `design.json` and the clock and por
 used them. No run since has called for an RTL change. After freeze, an RTL change needs a reason from a report, a
 review or a failing test. The outline is frozen with it (die 228.690 x 153.900 um, core 224.370 x 149.580 um, see the
 specification's floorplan section), and the floorplan check in CI fails on any other outline.
+
+Release 1.1's one RTL change, the check register's reset, was made for the lost check pulse around a reset. It is
+kept as a patch in `eco/` on top of the frozen `rtl/`, so that release 1.0 still rebuilds from `rtl/` as it was.
 
 The testbench checks every bank's chip and write enable at the SRAM pins in every cycle, so the addend read enable
 stuck at 1, the one survivor of the first mutant run, is now caught. Of two further draws (seeds 2 and 3), five
@@ -95,12 +158,13 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, the testbench with coverage and mutants under sign-off, the formal proof of one
+It runs the reference model's tests, the testbench with coverage and mutants under sign-off, the lock, design and
+testbench checks of release 1.1's configuration on the patched copy of the RTL and testbench, the formal proof of one
 limb's array and compression sum, the flow through global placement with the floorplan check and its bad cases, the
 bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
-Verilator, Icarus Verilog and Python 3. On a clean clone with an empty HOME and the machine to itself it took 16.6 minutes
-(runs/ci-1.rst).
+Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
+CI_TIME
 
 ## Building
 
@@ -110,7 +174,10 @@ continues through scan stitching, the clock tree, routing and the ECO stage to `
 runs at 12 threads, so a stage repeats exactly. `make signoff` rebuilds all of it from a clean checkout, writes the
 hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) and then the
 project's own checks (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and
-the bus plan). It took about three and a half hours on this machine (run rebuild-1 and signoff-5).
+the bus plan), and then does the same for release 1.1 (`make reset-check-signoff`, which also runs the ECO's bad
+cases). In a fresh clone on the 15-core machine, with other runs beside it most of the time, `make final views`
+took 2 h 25 min, release 1.0's sign-off 28 minutes and its checks 11, the ECO with its views 68 minutes beside that
+sign-off, and the ECO's sign-off and checks 32 minutes (runs/release-2.rst).
 
 `make views` writes the hand-off views from the final database into `build/flow/views/`: the GDS (with the fakeram
 banks as empty cells, to be replaced by the memory views at chip level), the abstract LEF, Liberty models at SS, TT and
@@ -127,6 +194,8 @@ models to `views/`, where sign-off holds them equal to every rebuild. `make read
   the chip team.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the routed database by `make bus-plan`.
-- [Runs](runs/runs.rst): a row and a record for each run that decided something.
+- [Runs](runs/runs.rst): a row and a record for each run that decided something. The reset check ECO of release 1.1
+  is in [runs/reset-check-2.rst](runs/reset-check-2.rst) and its release check in
+  [runs/release-2.rst](runs/release-2.rst).
 
 The installed packages are the ones the requirements name; none had to be replaced.
