@@ -267,3 +267,12 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (74 of 368 windows), 0 routing faults
      - 6,531
+   * - ci-2
+     - `CI with the release 1.1 part <ci-2.rst>`_
+     - ``.ci/run`` on a clean clone at 5633ec0: 8 of 8 parts in 12.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

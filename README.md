@@ -164,7 +164,8 @@ limb's array and compression sum, the flow through global placement with the flo
 bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
-CI_TIME
+On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), and 24.5 minutes
+with a routing run and a sign-off beside it.
 
 ## Building
 
