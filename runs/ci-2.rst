@@ -3,7 +3,7 @@ CI-2: CI with the release 1.1 part
 ===================================
 
 ``.ci/run`` ran on a clean clone at commit 5633ec0 with an empty HOME and
-``../shared`` beside it, with the machine to itself, and passed all eight
+the locked limits beside it, with the machine to itself, and passed all eight
 parts in 12 min 51 s (771 s). The new part, ``reset-check-function``, applies
 the two patches to a copy of the RTL and testbench and runs the lock, design
 and testbench checks of release 1.1's configuration on it.
