@@ -66,7 +66,7 @@ $(RC)/proof.pass: $(RC)/edited.odb $(RC)/synth.v $(RC_CONFIG)
 	touch $@
 
 # ROUTE, EXTRACTION AND GDS
-$(RC)/final.odb $(RC)/final.def $(RC)/final.v &: $(RC)/proof.pass $(RC)/edited.v $(BUILD)/final.odb eco/reset_check.tcl $(STAGE_SCRIPTS)
+$(RC)/final.odb $(RC)/final.def $(RC)/final.v $(RC)/rerouted_nets.txt &: $(RC)/proof.pass $(RC)/edited.v $(BUILD)/final.odb eco/reset_check.tcl $(STAGE_SCRIPTS)
 	RESET_CHECK_STEP=route $(RC_OPENROAD) eco/reset_check.tcl 2>&1 | tee $(RC)/logs/route.log
 
 $(RC)/final.spef: $(RC)/final.odb flow/extract.tcl $(STAGE_SCRIPTS)

@@ -231,6 +231,47 @@ proc cell_state {} {
   return [lsort -index 0 $state]
 }
 
+# A wire as its opcodes and data, the form in which the database keeps it.
+proc wire_code {wire} {
+  set values {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    lappend values [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $values
+}
+
+# A wire's geometry: its segments and vias as the path iterator gives them,
+# with the widths of the net's rule, and the deltas of its patches (opcode 14,
+# WOP_RECT, with three operands after it). Sorted, so that the order in which
+# the router wrote the paths does not count.
+proc wire_geometry {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$shape getViaXY]]
+      } else {
+        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) == 14} {
+      lappend shapes [list patch {*}[lmap offset {0 1 2 3} {$wire getData [expr {$index + $offset}]}]]
+    }
+  }
+  return [lsort $shapes]
+}
+
 proc write_edited_netlist {file} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
@@ -270,8 +311,22 @@ if {$step ne "route"} {
 
 # ROUTE
 # Only the two touched nets lose their wires. The router still checks every
-# net and may move a neighbour's wire to clear a violation; the sign-off's
-# frozen check counts the nets whose wiring changed.
+# net and may move a neighbour's wire to clear a violation.
+#
+# The router also reworks every net that has a non-default rule, here the 57
+# trunks of the clock tree, wherever they lie: with the rules in place it
+# changed the wires of 52 of them (run reset-check-2), which moved the clock
+# arrivals. The rules are therefore taken off for the detailed route, so that
+# the trunks are routed like any other net that the router finds clean, and
+# put back afterwards. Their wires then come back without the rule's opcodes,
+# so each trunk whose geometry the router left as it was gets the release's
+# wire back, byte for byte; a trunk that the router did move keeps its new
+# wire and is named in the log.
+set release [odb::dbDatabase_create]
+odb::read_db $release $release_db
+set release_block [[$release getChip] getBlock]
+set block [ord::get_db_block]
+
 source $::env(FASTROUTE_TCL)
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -287,10 +342,51 @@ foreach net $touched {
 }
 puts "reset check ECO: wires taken up on [llength $touched] nets: [join [lmap net $touched {$net getName}] {, }]"
 global_route -end_incremental -congestion_report_file $build/reports/congestion.rpt
+
+set rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "reset check ECO: non-default rules taken off [dict size $rules] nets for the detailed route"
 detailed_route \
   -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
+
+set moved {}
+dict for {name rule} $rules {
+  set net [$block findNet $name]
+  $net setNonDefaultRule $rule
+  set release_wire [[$release_block findNet $name] getWire]
+  if {[wire_geometry [$net getWire]] eq [wire_geometry $release_wire]} {
+    odb::dbWire_destroy [$net getWire]
+    [odb::dbWire_create $net] append $release_wire
+  } else {
+    lappend moved $name
+  }
+}
+puts "reset check ECO: rules put back on [dict size $rules] nets; [expr {[dict size $rules] - [llength $moved]}] kept the release's geometry and got its wire back, [llength $moved] were moved: [join $moved {, }]"
+
+# The nets whose wires differ from the release's, byte for byte.
+set rerouted {}
+foreach net [$block getNets] {
+  set release_net [$release_block findNet [$net getName]]
+  set wire [$net getWire]
+  set release_wire [$release_net getWire]
+  if {($wire eq "NULL") != ($release_wire eq "NULL")} {
+    lappend rerouted [$net getName]
+  } elseif {$wire ne "NULL" && [wire_code $wire] ne [wire_code $release_wire]} {
+    lappend rerouted [$net getName]
+  }
+}
+set channel [open $build/rerouted_nets.txt w]
+puts $channel [join [lsort $rerouted] \n]
+close $channel
+puts "reset check ECO: [llength $rerouted] nets have wires that differ from the release's: [join [lsort $rerouted] {, }]"
 
 # Nothing moved, so fill finds no new gap; it runs to show that.
 set count [llength [[ord::get_db_block] getInsts]]
