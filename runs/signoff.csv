@@ -22,10 +22,10 @@ ulladulla_reset_check,core_area_um2,33561.3
 ulladulla_reset_check,die_area_um2,35195.4
 ulladulla_reset_check,excepted_endpoints,0
 ulladulla_reset_check,exceptions,2
-ulladulla_reset_check,hold_slack_ns,0.004324
+ulladulla_reset_check,hold_slack_ns,0.005601
 ulladulla_reset_check,period_ns,1.0666
-ulladulla_reset_check,power_mw,61.6969
-ulladulla_reset_check,setup_slack_ns,0.006193
+ulladulla_reset_check,power_mw,61.6977
+ulladulla_reset_check,setup_slack_ns,0.008098
 ulladulla_reset_check,synth_cells,42196
 ulladulla_reset_check,timed_endpoints,20800
-ulladulla_reset_check,wire_length_um,547082
+ulladulla_reset_check,wire_length_um,547088
