@@ -224,7 +224,7 @@ under sign-off and the proof at the commit that the runs record names.
        at R+3 and zero after. R = A+9 still expects no result and no pulse.
      - The patched bench fails on the release RTL (code 10 expected at R+3)
        and passes on the patched RTL and, under sign-off, on the ECO netlist
-       (gate-level simulation), run signoff-reset-check-2, passes
+       (gate-level simulation), run signoff-reset-check-3, passes
    * - E2
      - The plan's edit rule fits no gate of the mapped netlist. The check
        register's reset and its no-MAC-at-stage-11 term are one OR2, so moving
@@ -234,7 +234,7 @@ under sign-off and the proof at the commit that the runs record names.
        stops unless that gate reaches only the nine D inputs and its reset
        input comes from reset stage 2. The edited netlist is proved against
        the patched RTL before routing.
-     - Equivalence of the edited netlist, run reset-check-2. Three bad cases
+     - Equivalence of the edited netlist, runs reset-check-2 and reset-check-3. Three bad cases
        (``make reset-check-bad``): a gate with a tenth load, a reset from the
        wrong stage and the output-net edit are each rejected, passes
    * - E3
@@ -255,13 +255,17 @@ under sign-off and the proof at the commit that the runs record names.
        little setup and hold margin.
      - low
      - Only the two touched nets lose their wires, and every corner's setup,
-       hold, slew and drop is compared with the release's. The router still
-       changed the wiring of 101 nets, about 50 of them clock nets, for 1.8 ps
-       of setup at SS and 1.3 ps of hold at FF. Holding the other nets as
-       special wiring left corner and end-of-line misses that the router does
-       not see, so it was not used, and the loss stays open.
-     - runs/reset-check-2.rst, run signoff-reset-check-2 (slack passes at
-       every corner), open as stated
+       hold, slew and drop is compared with the release's. With the clock
+       trunks' non-default rules in place the router changed the wiring of
+       101 nets, 52 of the 57 trunks among them, for 1.8 ps of setup at SS and 1.3 ps of hold
+       at FF (run reset-check-2); holding the other nets as special wiring
+       left corner and end-of-line misses that the router does not see. The
+       ECO script therefore takes the rules off for the detailed route, puts
+       them back, and restores each trunk's release wire where its geometry
+       is unchanged.
+     - Run reset-check-3: only the two touched nets differ from the release;
+       run signoff-reset-check-3: 2 nets rerouted, setup and hold within
+       0.2 ps of release 1.0's at every corner, passes
    * - E6
      - Names would clash with the flow's ECO stage, and the change had no
        targets of its own.
@@ -269,4 +273,4 @@ under sign-off and the proof at the commit that the runs record names.
      - The ECO builds under ``build/reset_check`` with its own make targets,
        configuration and run names. Its goals hold cells added, removed,
        moved and resized at 0.
-     - Run signoff-reset-check-2 (frozen check and goals), passes
+     - Run signoff-reset-check-3 (frozen check and goals), passes

@@ -9,17 +9,18 @@ is fed from an M8 and M9 mesh whose M9 straps are its supply pins.
 
 These notes describe release 1.1. Its layout is release 1.0's (run rebuild-1,
 signed off by run signoff-5) with one pin moved by a metal-only ECO, run
-reset-check-2, which makes the check register take the third reset stage
-(section `Reset`_). Cells, places, pins, outline, clock tree and supply mesh
-are release 1.0's. The router took up the two nets on the moved pin and
-changed the wiring of 101 nets in all, about 50 of them clock nets.
-Run signoff-reset-check-2 signed off the release 1.1 layout. The tables
+reset-check-3, which makes the check register take the third reset stage
+(section `Reset`_). Cells, places, pins, outline, clock tree, supply mesh and
+the wiring of every net but the two on the moved pin are release 1.0's.
+Run signoff-reset-check-3 signed off the release 1.1 layout. The tables
 included below are generated from that layout and its hand-off views by
 ``make reset-check-pin-table`` and ``make reset-check-read-views``. The pins
 are release 1.0's. The timing models differ from release 1.0's by at most
-2.6 ps, because the router also moved wires of other nets, the clock's among
-them (runs/reset-check-2.rst). The sign-off figures that no script regenerates are collected in
-`Figures of this layout`_.
+0.1 ps, through the coupling of the two rerouted nets to their neighbours
+(runs/reset-check-3.rst). A first build of release 1.1 (commit 5633ec0, run
+reset-check-2) had its clock trunks rerouted and models up to 2.6 ps away
+from release 1.0's; its views are replaced. The sign-off figures that no
+script regenerates are collected in `Figures of this layout`_.
 
 Hand-off views
 ==============
@@ -128,25 +129,25 @@ obstruction.
      - run
    * - static IR drop of the block, VDD and VSS
      - 1.14% and 1.14% (8.01 mV of 0.70 V)
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - drop budget for each rail, chip and block together
      - 3% (21 mV)
      - specification
    * - left to the chip grid up to the block's M9 pins
      - 1.86% (13.0 mV)
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - power on the workload at TT
      - 61.7 mW (88 mA at 0.70 V)
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - from the cells and the banks' Liberty (internal, switching, leakage)
      - 29.7 mW (18.7, 8.8, 2.2)
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - from the banks' estimate, 2.0 mW each while accessed
      - 32.0 mW
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - the banks in all, Liberty and estimate
      - 41.6 mW
-     - signoff-reset-check-2
+     - signoff-reset-check-3
 
 The workload is one 4,096-bit Montgomery multiply run by the testbench in mode
 ``func`` at TT, with the activity of a simulation without cell delays, so
@@ -411,27 +412,27 @@ tables renew themselves.
      - value
      - run
    * - setup slack at SS
-     - +6.2 ps (release 1.0: +8.0 ps)
-     - signoff-reset-check-2
+     - +8.1 ps (release 1.0: +8.0 ps)
+     - signoff-reset-check-3
    * - hold slack at SS, TT and FF
-     - +12.2, +6.9 and +4.3 ps (release 1.0: +12.3, +6.9 and +5.6 ps)
-     - signoff-reset-check-2
+     - +12.3, +6.9 and +5.6 ps (release 1.0: the same)
+     - signoff-reset-check-3
    * - mean clock arrival at the registers with the sign-off driver, SS, TT
        and FF
-     - 314.0, 232.4 and 188.1 ps
-     - signoff-reset-check-2
+     - 314.9, 233.2 and 188.9 ps
+     - signoff-reset-check-3
    * - port registers from the mean, SS
-     - 34.5 ps
-     - signoff-reset-check-2
+     - 33.2 ps
+     - signoff-reset-check-3
    * - worst clock-pin slew at the registers, TT
      - 28.8 ps
-     - signoff-reset-check-2
+     - signoff-reset-check-3
    * - clk pin slew with the sign-off driver, SS, TT and FF
      - 77, 50 and 36 ps
      - signoff-5
    * - input slack the models overstate, setup and hold, SS
-     - up to 25.3 and 23.2 ps
-     - reset-check-2
+     - up to 25.3 and 23.4 ps
+     - reset-check-3
    * - output hold slack the models overstate, SS and FF
-     - up to 204.9 and 121.1 ps (``l2_request_*``)
-     - reset-check-2
+     - up to 205.7 and 122.0 ps (``l2_request_*``)
+     - reset-check-3

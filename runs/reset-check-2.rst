@@ -2,6 +2,10 @@
 Reset-check-2: the reset check ECO for release 1.1
 =====================================================
 
+Run reset-check-2 was the first build of release 1.1 (commit 5633ec0). Run
+reset-check-3 (``reset-check-3.rst``) replaced it, with the clock trunks kept
+in place; the edit, the proof and the verification below hold for both.
+
 Release 1.0 cleared the check register with the early reset at edge R+2, the
 edge at which the check of a result sampled at R+2 is loaded, so that result
 reached the core without its check pulse. Release 1.1 gives the check register

@@ -276,3 +276,43 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - reset-check-3
+     - `reset check ECO with the clock trunks held, release 1.1 <reset-check-3.rst>`_
+     - the same pin moved on rebuild-2's final database, non-default rules
+       off for the detailed route; only the two touched nets differ from
+       the release
+     - +8.1 (SS)
+     - 0
+     - +12.3 (SS), +6.9 (TT), +5.6 (FF)
+     - 0
+     - 0 (router)
+     - 6,531
+   * - signoff-reset-check-3
+     - `sign-off of reset-check-3, recorded <reset-check-3.rst>`__
+     - sign-off of release 1.1 with ``--record`` and the checks on its layout:
+       SIGNOFF PASS, 2 nets rerouted
+     - +8.1 (SS)
+     - 0
+     - +12.3 (SS), +6.9 (TT), +5.6 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - release-3
+     - `release run of the rebuilt release 1.1 <release-3.rst>`_
+     - ``signoff run --release`` of the ECO's configuration: SIGNOFF PASS
+     - +8.1 (SS)
+     - 0
+     - +12.3 (SS), +6.9 (TT), +5.6 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531
+   * - drc-seeds-2
+     - `four more DRC draws on reset-check-3 <reset-check-3.rst>`__
+     - DRC of seeds 2 to 5 on the ECO's GDS: PASS in each, 167 of 368 windows
+       over five draws, 10 of the 12 that the new wires cross
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

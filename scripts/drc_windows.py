@@ -1,6 +1,7 @@
+import argparse
 import glob
+import re
 import statistics
-import sys
 
 import klayout.db as db
 
@@ -29,11 +30,55 @@ def window_of(name):
     x, y = statistics.median(xs), statistics.median(ys)
     return int(x // (die.width() / COLUMNS)), int(y // (die.height() / ROWS))
 
+# The windows that the wiring of some nets crosses, from the routed DEF: each
+# path segment is taken as the line between its end points, and patches and
+# vias add no window of their own.
+def net_windows(def_file, names, die_width, die_height):
+    text = open(def_file).read()
+    width, height = die_width / COLUMNS, die_height / ROWS
+    windows = set()
+    for name in names:
+        start = text.find(f"\n    - {name} ")
+        if start < 0:
+            raise SystemExit(f"{def_file} has no net {name}")
+        for statement in re.split(r"\+ ROUTED|NEW", text[start:text.index(";", start)])[1:]:
+            statement = re.sub(r"RECT \([^)]*\)", "", statement)
+            points, x, y = [], None, None
+            for new_x, new_y in re.findall(r"\( ([-0-9*]+) ([-0-9*]+)(?: [-0-9]+)? \)", statement):
+                x = x if new_x == "*" else int(new_x) / 1000
+                y = y if new_y == "*" else int(new_y) / 1000
+                points.append((x, y))
+            if not points:
+                raise SystemExit(f"unparsed route of {name}: {statement.strip()[:80]}")
+            (x1, y1), (x2, y2) = points[0], points[-1]
+            for column in range(int(min(x1, x2) // width), int(max(x1, x2) // width) + 1):
+                for row in range(int(min(y1, y2) // height), int(max(y1, y2) // height) + 1):
+                    windows.add((column, row))
+    return windows
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("folders", nargs="+", help="sign-off drc folders with window*.gds")
+parser.add_argument("--def", dest="def_file", help="routed DEF, to say which windows hold --nets")
+parser.add_argument("--nets", default="", help="comma-separated net names")
+parser.add_argument("--die", default="228.69,153.9", help="die width and height in um")
+arguments = parser.parse_args()
+
 seen = {}
-for folder in sys.argv[1:]:
+for folder in arguments.folders:
     names = sorted(glob.glob(f"{folder}/window*.gds"))
+    if not names:
+        raise SystemExit(f"{folder} has no window files")
     windows = [window_of(name) for name in names]
     print(folder, len(names), "windows,", len(set(windows)), "distinct, unplaced", windows.count(None))
     for window in windows:
         seen.setdefault(window, folder)
 print("all", len(seen), "distinct")
+
+if arguments.def_file:
+    die_width, die_height = (float(value) for value in arguments.die.split(","))
+    wanted = net_windows(arguments.def_file, arguments.nets.split(","), die_width, die_height)
+    judged = sorted(window for window in wanted if window in seen)
+    print("nets", arguments.nets, "cross", len(wanted), "windows:", " ".join(f"{c},{r}" for c, r in sorted(wanted)))
+    print("judged", len(judged), "by", " ".join(f"{c},{r}:{seen[(c, r)]}" for c, r in judged))
+    print("not judged", " ".join(f"{c},{r}" for c, r in sorted(wanted - set(seen))) or "none")

@@ -18,37 +18,38 @@ check, brown carry registers), spare cells in black.
 
 ## Targets and results
 
-The table gives release 1.1's figures. Run signoff-reset-check-2, the whole sign-off of the ECO's GDS in a fresh clone,
-ended in **SIGNOFF PASS**, and the project's own checks passed on the same layout. Release 1.0's figure stands beside
-it where the ECO moved it (runs signoff-5 and signoff-6 gave the same figures). The DRC deck judged sign-off's default
-draw of 74 of the die's 368 windows of 10 um on release 1.1 and found no judged marker. On release 1.0 it judged 167
-windows over five draws (run drc-seeds-1). About 22,000 markers a draw in 16 rules that stock blocks break too were not
+The table gives release 1.1's figures. Run signoff-reset-check-3, the whole sign-off of the ECO's GDS in the clone of
+the release check, ended in **SIGNOFF PASS**, and the project's own checks passed on the same layout. Release 1.0's
+figure stands beside it where the ECO moved it (runs signoff-5 and signoff-6 gave the same figures). The DRC deck judged sign-off's default
+draw of 74 of the die's 368 windows of 10 um and four more draws, 167 windows in all, on release 1.1 and found no
+judged marker (runs signoff-reset-check-3 and drc-seeds-2); the draws of seeds 2 to 5 were the same windows
+as on release 1.0 (run drc-seeds-1). About 22,000 markers a draw in 16 rules that stock blocks break too were not
 judged. The banks are fakeram black boxes with typical-only timing, so slack through them, power and IR drop are
 estimates.
 
 | target | limit | release 1.1 | run | release 1.0 |
 | --- | --- | --- | --- | --- |
-| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +6.2 ps | signoff-reset-check-2 | +8.0 ps |
-| hold at SS and FF | slack >= 0 | +12.2 ps at SS, +4.3 ps at FF (+6.9 ps at TT) | signoff-reset-check-2 | +12.3, +5.6 (+6.9) ps |
-| port registers | within sign-off's skew window | 34.5 ps from the mean arrival (window 53.3 ps) | signoff-reset-check-2 | 33.3 ps |
-| clock-pin slew | at most 60 ps at TT | 28.8 ps | signoff-reset-check-2 | |
-| slew and capacitance | Liberty limits, every corner | none over (worst slew 319.6 ps at SS, limit 320 ps) | signoff-reset-check-2 | |
-| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
-| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
-| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-reset-check-2 (bench, gatesim) | |
-| check of every delivered result | a pulse one edge after each result, also around a reset | the result sampled at R+2 has its pulse at R+3 | signoff-reset-check-2 (bench, gatesim) | lost |
-| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,915 placed (484 of them spare cells) | signoff-reset-check-2 | |
-| SLVT share | at most 28% of cells | 17.4% | release-2 (`make reset-check-checks`) | |
-| floorplan | 1.5:1, 50% starting utilization, outline fixed at RTL freeze | die 228.690 x 153.900 um (35,195.4 um2, the locked goal), core 224.37 x 149.58 um, 53.4% final | signoff-reset-check-2 | |
-| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0, with 101 nets rerouted | signoff-reset-check-2 (frozen) | |
-| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-reset-check-2 | |
-| static IR drop | within 3% per rail | 1.14% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-reset-check-2 | |
-| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | release-2 (`make reset-check-checks`) | |
-| DRC and LVS | no class beyond a stock block's | 0 judged markers on 74 of 368 windows, LVS clean | signoff-reset-check-2 | 0 on 167 windows |
-| sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS; `--release` passed too | signoff-reset-check-2, release-2 | signoff-5, release-1 |
+| clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +8.1 ps | signoff-reset-check-3 | +8.0 ps |
+| hold at SS and FF | slack >= 0 | +12.3 ps at SS, +5.6 ps at FF (+6.9 ps at TT) | signoff-reset-check-3 | |
+| port registers | within sign-off's skew window | 33.2 ps from the mean arrival (window 53.3 ps) | signoff-reset-check-3 | 33.3 ps |
+| clock-pin slew | at most 60 ps at TT | 28.8 ps | signoff-reset-check-3 | |
+| slew and capacitance | Liberty limits, every corner | none over (worst slew 319.6 ps at SS, limit 320 ps) | signoff-reset-check-3 | |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-reset-check-3 (bench, gatesim) | |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-reset-check-3 (bench, gatesim) | |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200, also on the final netlist | signoff-reset-check-3 (bench, gatesim) | |
+| check of every delivered result | a pulse one edge after each result, also around a reset | the result sampled at R+2 has its pulse at R+3 | signoff-reset-check-3 (bench, gatesim) | lost |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 47,915 placed (484 of them spare cells) | signoff-reset-check-3 | |
+| SLVT share | at most 28% of cells | 17.4% | signoff-reset-check-3 (`make reset-check-checks`) | |
+| floorplan | 1.5:1, 50% starting utilization, outline fixed at RTL freeze | die 228.690 x 153.900 um (35,195.4 um2, the locked goal), core 224.37 x 149.58 um, 53.4% final | signoff-reset-check-3 | |
+| metal-only change | no cell added, removed, moved or resized | 0, 0, 0, 0, with 2 nets rerouted (the two on the moved pin) | signoff-reset-check-3 (frozen) | |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-reset-check-3 | |
+| static IR drop | within 3% per rail | 1.14% on VDD and on VSS (estimate, SRAM power from the specification) | signoff-reset-check-3 | |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | signoff-reset-check-3 (`make reset-check-checks`) | |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on 167 of 368 windows, LVS clean | signoff-reset-check-3, drc-seeds-2 | 0 on 167 windows |
+| sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS; `--release` passed too | signoff-reset-check-3, release-3 | signoff-5, release-1 |
 
 Power on the Montgomery workload is 61.7 mW at TT, 41.6 mW of it the banks' estimate (runs signoff-5 and
-signoff-reset-check-2). In release 1.0 the setup margin
+signoff-reset-check-3). In release 1.0 the setup margin
 is set by the west input budget: `issue_valid` arrives 65% of the period after the mean clock arrival and reaches the
 multiplier register's load enable through a fanout of 22, while that register is clocked 55 ps before the mean
 (runs/rebuild-1.rst quotes the five worst setup and hold paths). The ECO stage decides and repairs hold over SS, TT and
@@ -60,47 +61,56 @@ The block is flat, so flat timing across a hierarchy does not apply.
 
 ![rerouted nets](runs/reset_check_zoom.png)
 
-The two nets on the moved pin in release 1.1 (run reset-check-2), in red, with the cells on them in black.
+The two nets on the moved pin in release 1.1 (run reset-check-3), in red, with the cells on them in black. They are
+the only nets whose wiring differs from release 1.0.
 
-Release 1.1 is commit 5633ec0. It changes one thing against release 1.0: the check register (`check_error` and
-`check_code`) takes reset stage 3 in place of the early reset. Release 1.0 cleared the register with the early reset
-at edge R+2, the edge at which the check of a result sampled at R+2 is loaded, so a result whose check failed could
-reach the core with no report. In release 1.1 every delivered result has its check pulse one edge after it, also
-around a reset, no pulse comes at R+4 or later, and every output is still 0 after a reset of legal length. Results,
-bank writes and the L2 drain around a reset are unchanged (Ulladulla-MAC interface, section Reset in mid-transfer).
+Release 1.1 is commit b6901ea, the layout of run reset-check-3 (at a3d373e) and its views. It changes one thing against
+release 1.0: the check register (`check_error` and `check_code`) takes reset stage 3 in place of the early reset.
+Release 1.0 cleared the register with the early reset at edge R+2, the edge at which the check of a result sampled at
+R+2 is loaded, so a result whose check failed could reach the core with no report. In release 1.1 every delivered
+result has its check pulse one edge after it, also around a reset, no pulse comes at R+4 or later, and every output is
+still 0 after a reset of legal length. Results, bank writes and the L2 drain around a reset are unchanged
+(Ulladulla-MAC interface, section Reset in mid-transfer).
 
 The change is a metal-only ECO on release 1.0's final database. `eco/rtl.patch` and `eco/tb.patch` are applied to
 copies of `rtl/` and `tb/` under `build/reset_check/src`, and the patched RTL is synthesised as the reference netlist
 for equivalence. `eco/reset_check.tcl` finds the OR2 that combines the stage-11 term with the reset in the check
 register's D cones, stops unless it reaches only the nine D inputs and takes its reset from stage 2, moves that one
 input to the stage-3 flop, has sign-off prove the edited netlist against the patched RTL, and then reroutes the two
-touched nets. No cell was added, removed, moved or resized, and sign-off's frozen check
+touched nets. The detailed router reworks every net that carries a non-default rule, here the 57 trunks of the clock
+tree, so the script takes the rules off for the detailed route, puts them back, and gives each trunk whose geometry
+the router left unchanged its release wire back. In run reset-check-3 all 57 kept their geometry, and only the two
+touched nets differ from release 1.0. No cell was added, removed, moved or resized, and sign-off's frozen check
 (`signoff/ulladulla_reset_check.toml`) holds ports, pins, pin order, outline, base layers, clock tree and the M8 and M9
-mesh to release 1.0's database. The router took up the wires of the two touched nets and changed the
-wiring of 101 nets in all, about 50 of them clock nets, which cost 1.8 ps of setup at SS and 1.3 ps of hold at FF
-against release 1.0. Holding the other nets as special wiring, to keep them in place, left end-of-line and corner
-misses that the router does not see, so it was not used (open, below). The record is [runs/reset-check-2.rst](runs/reset-check-2.rst), with
-a picture of the rerouted nets.
+mesh to release 1.0's database. Setup and hold slack are within 0.2 ps of release 1.0's, and slew, IR drop and power
+are unchanged. The record is
+[runs/reset-check-3.rst](runs/reset-check-3.rst).
 
-The release check ran in a fresh clone with `build/` linked to an empty folder (runs/release-2.rst). Release 1.0
-was rebuilt to the same DEF as run rebuild-1 (run rebuild-2), its sign-off with `--record` passed (run signoff-6) and
-`make checks` passed. The ECO's sign-off with `--record` gave SIGNOFF PASS with 31 checks passed (run
-signoff-reset-check-2), `make reset-check-checks` passed on its layout with the three bad cases rejected, and
-`signoff run signoff/ulladulla_reset_check.toml --release` passed with nothing open (run release-2). These ran as the
-separate steps of `make signoff` rather than as one command, so that the ECO could be built while release 1.0 was
-signed off. The patched testbench fails on release 1.0's check reset (sign-off's fault entry) and passes on the
-patched RTL and the ECO's netlist, the mutant draw caught 30 of 30 and 20 of 20, and the edited netlist was proved
+A first build of release 1.1 (commit 5633ec0, run reset-check-2) left the rules on. The router then changed the wiring
+of 101 nets, 52 of them trunks, which cost 1.8 ps of setup at SS and 1.3 ps of hold at FF. Holding the other nets as
+special wiring, the remedy that the review named, left end-of-line and corner misses that the router does not see,
+so it was not used. Commit b6901ea replaces that build's views; the RTL, the bench and the edit are the same
+([runs/reset-check-2.rst](runs/reset-check-2.rst)).
+
+The release check ran in the clone of the release check of 1.0, where release 1.0 had been rebuilt to run rebuild-1's
+DEF and signed off with `--record` (runs rebuild-2 and signoff-6; runs/release-3.rst). The ECO was built there from an
+empty `build/reset_check` (run reset-check-3, 30 minutes), its sign-off with `--record` gave SIGNOFF PASS with 31
+checks passed (run signoff-reset-check-3), `make reset-check-checks` passed on its layout with the three bad cases
+rejected, and `signoff run signoff/ulladulla_reset_check.toml --release` passed with nothing open (run release-3).
+The patched testbench fails on release 1.0's check reset (sign-off's fault entry) and passes on the
+patched RTL and the ECO's netlist, the mutant draws caught 30 of 30 and 20 of 20, and the edited netlist was proved
 equal to the patched RTL before routing.
 
 Open in release 1.1, and stated in the documents:
 
-- The router's moves of 99 untouched nets cost 1.8 ps of setup and 1.3 ps of hold. Holding only the clock nets as
-  special wiring was not tried.
 - The check register's reset can no longer be seen at the ports (the early reset already clears its input), so a
   mutant that removes it would survive any test at the ports.
-- DRC of the ECO's layout was judged on sign-off's default draw of 74 windows only.
-- After a random power-up, release 1.1 may show one meaningless check pulse at R+3 of the first reset. The interface
-  leaves outputs undefined until then, and no gate-level run from a random start checked it.
+- DRC of the ECO's layout was judged on 167 of the 368 windows over five draws (runs signoff-reset-check-3 and
+  drc-seeds-2), with no judged marker; two of the twelve windows that the new wires cross were not drawn.
+- After a random power-up, release 1.1 may show one meaningless check pulse at R+3 of the first reset, while `rst_n`
+  is still low; the interface leaves the outputs undefined until the first reset has acted. Sign-off's gate-level
+  runs start from three random states and from all ones and find every output 0 from the release edge Q on; the
+  cycles inside that first reset are not checked.
 - The open items of release 1.0 below stand for 1.1 too.
 
 Build it with `make reset-check`, which starts from `build/flow/final.odb` and writes only under `build/reset_check/`,
@@ -196,7 +206,7 @@ models to `views/`, where sign-off holds them equal to every rebuild. `make read
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
 - [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the routed database by `make bus-plan`.
 - [Runs](runs/runs.rst): a row and a record for each run that decided something. The reset check ECO of release 1.1
-  is in [runs/reset-check-2.rst](runs/reset-check-2.rst) and its release check in
-  [runs/release-2.rst](runs/release-2.rst).
+  is in [runs/reset-check-3.rst](runs/reset-check-3.rst) and its release check in
+  [runs/release-3.rst](runs/release-3.rst).
 
 The installed packages are the ones the requirements name; none had to be replaced.
