@@ -316,3 +316,13 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - 0 judged markers
      - n/a
+   * - ci-3
+     - `CI at the rebuilt release 1.1 <ci-3.rst>`_
+     - ``.ci/run`` on a clean clone at 154c508: 8 of 8 parts in 23.5 minutes
+       beside a layout build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
