@@ -326,3 +326,13 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - release-4
+     - `make signoff as one command, fresh clone <release-4.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` at 545c4b9: both releases
+       rebuilt to equal DEFs, SIGNOFF PASS for both, checks passed
+     - +8.0 (1.0), +8.1 (1.1)
+     - 0
+     - +5.6 (FF), both
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,531

@@ -97,7 +97,10 @@ DEF and signed off with `--record` (runs rebuild-2 and signoff-6; runs/release-3
 empty `build/reset_check` (run reset-check-3, 30 minutes), its sign-off with `--record` gave SIGNOFF PASS with 31
 checks passed (run signoff-reset-check-3), `make reset-check-checks` passed on its layout with the three bad cases
 rejected, and `signoff run signoff/ulladulla_reset_check.toml --release` passed with nothing open (run release-3).
-The patched testbench fails on release 1.0's check reset (sign-off's fault entry) and passes on the
+`make signoff SIGNOFF_FLAGS=--record` then ran as one command in a fresh clone at 545c4b9 with `build/` linked to an
+empty folder (run release-4, runs/release-4.rst): release 1.0 came out with run rebuild-1's DEF and release 1.1 with run
+reset-check-3's, both sign-offs passed with the recorded figures unchanged, and both layouts' checks and the bad cases
+passed. The patched testbench fails on release 1.0's check reset (sign-off's fault entry) and passes on the
 patched RTL and the ECO's netlist, the mutant draws caught 30 of 30 and 20 of 20, and the edited netlist was proved
 equal to the patched RTL before routing.
 
@@ -174,8 +177,8 @@ limb's array and compression sum, the flow through global placement with the flo
 bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
-On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), and 24.5 minutes
-with a routing run and a sign-off beside it.
+On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), and 23.5 minutes
+at the current release beside a layout build (runs/ci-3.rst).
 
 ## Building
 
@@ -186,9 +189,10 @@ runs at 12 threads, so a stage repeats exactly. `make signoff` rebuilds all of i
 hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) and then the
 project's own checks (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and
 the bus plan), and then does the same for release 1.1 (`make reset-check-signoff`, which also runs the ECO's bad
-cases). In a fresh clone on the 15-core machine, with other runs beside it most of the time, `make final views`
-took 2 h 25 min, release 1.0's sign-off 28 minutes and its checks 11, the ECO with its views 68 minutes beside that
-sign-off, and the ECO's sign-off and checks 32 minutes (runs/release-2.rst).
+cases). In a fresh clone on the 15-core machine, `make signoff` took 3 h 33 min as one command (run release-4), with
+other runs beside it for its first half hour: 2 h 15 min to release 1.0's GDS and views, 22 minutes for its sign-off
+and checks, 32 for the ECO and its views and 23 for the ECO's sign-off, checks and bad cases. It needs about 27 GB of
+memory, for detailed routing.
 
 `make views` writes the hand-off views from the final database into `build/flow/views/`: the GDS (with the fakeram
 banks as empty cells, to be replaced by the memory views at chip level), the abstract LEF, Liberty models at SS, TT and
