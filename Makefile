@@ -10,6 +10,13 @@ BUILD ?= build/flow
 # that a stage repeats exactly.
 NUM_CORES = 12
 
+# THE CLOCK
+# The functional period in ps. It feeds synthesis (flow/config.mk), the
+# functional SDC and the budgets of the integration tables. Releases 1.0 and
+# 1.1 run at 1066.6 ps (937.5 MHz); the 1000 MHz grade sets 1000 (grade_1000/).
+CLOCK_PERIOD_PS ?= 1066.6
+export CLOCK_PERIOD_PS
+
 # ORFS SYNTHESIS
 ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/ulladulla/base
@@ -139,7 +146,7 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function reset-check-function formal global ci-flow early checks-placed
+CI_PARTS = model function reset-check-function grade-function formal global ci-flow early checks-placed
 
 # The own checks that need no routed layout run on their bad cases against the
 # placed database; the rest need the final netlist (make checks).
@@ -182,12 +189,14 @@ picture: $(BUILD)/final.odb
 # Rebuilds every stage of release 1.0 up to the GDS and the hand-off views, runs
 # its whole sign-off and the project's own checks, and then does the same for
 # release 1.1, the reset check ECO on that layout (eco/reset_check.mk). It
-# takes hours. SIGNOFF_FLAGS passes --record or --release to both runs.
+# takes hours. Last it builds and signs off the 1000 MHz grade (release 2.0,
+# grade_1000/grade.mk). SIGNOFF_FLAGS passes --record or --release to all three.
 .PHONY: signoff
 signoff: final views
 	signoff run signoff/ulladulla.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory reset-check-signoff
+	$(MAKE) --no-print-directory grade-signoff
 
 # LATER STAGES AND OWN CHECKS
--include flow/backend.mk scripts/checks.mk eco/reset_check.mk
+-include flow/backend.mk scripts/checks.mk eco/reset_check.mk grade_1000/grade.mk

@@ -1,4 +1,10 @@
-set period 1066.6
+# The functional period in ps comes from make's CLOCK_PERIOD_PS (1066.6 for
+# releases 1.0 and 1.1, 1000 for the 1000 MHz grade); sign-off's modes set it
+# as a variable of the mode.
+if {![info exists ::env(CLOCK_PERIOD_PS)]} {
+  error "func.sdc: CLOCK_PERIOD_PS is not set"
+}
+set period $::env(CLOCK_PERIOD_PS)
 
 # CLOCK
 create_clock -name clk -period $period [get_ports clk]

@@ -26,7 +26,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export CORNER = WC
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
-export ABC_CLOCK_PERIOD_IN_PS = 1066.6
+# The period is make's CLOCK_PERIOD_PS (set in the Makefile), which also reaches
+# the functional SDC and the integration tables.
+ifeq ($(CLOCK_PERIOD_PS),)
+$(error CLOCK_PERIOD_PS is not set)
+endif
+export ABC_CLOCK_PERIOD_IN_PS = $(CLOCK_PERIOD_PS)
 
 # FLOORPLAN
 export MIN_ROUTING_LAYER = M2

@@ -111,7 +111,7 @@ puts "READ STAND-IN linked: [llength [get_cells *]] instance of [get_full_name [
 # counts from the clk pin and holds the block's own tree (an ideal clock takes
 # the tree out). Ports have no driver and no load, as when the model was
 # written, and the zero external delays only make every path a checked one.
-set period 1066.6
+set period $::env(CLOCK_PERIOD_PS)
 create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]

@@ -25,6 +25,7 @@ model = ["tb/fakeram_256x64_model.sv"]
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLOCK_PERIOD_PS = "1066.6" }  # the period in ps, as make's default
 
 [[mode]]
 name = "shift"
