@@ -674,18 +674,28 @@ typical-only model and are estimates.
 Clocking and timing
 ===================
 
-There is one clock, ``clk``, entering on the west edge. In mode ``func`` it
-runs at 937.5 MHz, the memory-nest clock (the DDR5-7500 I/O clock divided by
-four), with an SDC period of 1066.6 ps. In mode ``shift`` it runs at 100 MHz
-(10 ns) on the same pin.
+There is one clock, ``clk``, entering on the west edge. The block comes in
+two speed grades with the same function, ports, outline, pins and power grid:
+
+* the 937.5 MHz grade (releases 1.0 and 1.1), for the memory-nest clock of a
+  DDR5-7500 system (its I/O clock divided by four), with an SDC period of
+  1066.6 ps;
+* the 1000 MHz grade (release 2.0), for the memory-nest clock of a DDR5-8000
+  system, with an SDC period of 1000 ps.
+
+The period is one make variable, ``CLOCK_PERIOD_PS`` (default 1066.6), which
+feeds synthesis, the functional SDC and the budgets of the integration
+tables; the 1000 MHz grade sets it to 1000 and has its own design description
+with a 1.0 ns clock, which also clocks the testbench and the power workload.
+In mode ``shift`` both grades run at 100 MHz (10 ns) on the same pin.
 
 * Uncertainty is 32 ps for setup and 8 ps for hold.
 * Derates are 5% on cells and nets and 10% on the SRAMs.
 * Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
 * SLVT cells stay at or below 28% of cells. LVT and RVT are used first.
 
-The port budgets (Ulladulla-MAC interface, section Ports) leave this time
-inside the block.
+The port budgets (Ulladulla-MAC interface, section Ports) are shares of the
+period and leave this time inside the block, first at 937.5 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -717,7 +727,40 @@ inside the block.
      - 5 ns
      - 4.97 ns
 
-On the west edge about 340 ps remain for the wire from the pin, the flop's
+and at 1000 MHz, where every register path loses 66.6 ps and the west input
+paths 23.3 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 20 20 20
+
+   * - ports
+     - budget
+     - outside
+     - inside
+     - after uncertainty
+   * - issue, result, reset
+     - 65%
+     - 650 ps
+     - 350 ps
+     - about 318 ps
+   * - check
+     - 50%
+     - 500 ps
+     - 500 ps
+     - about 468 ps
+   * - L2
+     - 45%
+     - 450 ps
+     - 550 ps
+     - about 518 ps
+   * - every port in ``shift``
+     - 50%
+     - 5 ns
+     - 5 ns
+     - 4.97 ns
+
+On the west edge about 340 ps (318 ps at 1000 MHz) remain for the wire from the pin, the flop's
 clock-to-output and its setup. Every west input therefore goes straight into
 a flop and every west output comes straight from one, with only the reset
 gate after the ready flop. The L2 port has more margin, but it is also

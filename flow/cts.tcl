@@ -119,10 +119,30 @@ proc clock_gate_of {iterm} {
   return ""
 }
 
+# Useful skew: a group may have a target other than the mean, as an offset in
+# ps at the slow corner (CTS_GATE_TARGETS, pairs of gate and offset), and the
+# rounds are CTS_TRIM_ROUNDS. Both are settings of the 1000 MHz grade
+# (grade_1000/grade.mk says why); releases 1.0 and 1.1 leave them unset, which
+# means a target of 0 for every gate and three rounds.
+set gate_targets {}
+if {[info exists ::env(CTS_GATE_TARGETS)]} {
+  set gate_targets $::env(CTS_GATE_TARGETS)
+}
+set trim_rounds 3
+if {[info exists ::env(CTS_TRIM_ROUNDS)] && $::env(CTS_TRIM_ROUNDS) ne ""} {
+  set trim_rounds $::env(CTS_TRIM_ROUNDS)
+}
+set block [ord::get_db_block]
+dict for {gate target} $gate_targets {
+  if {[$block findInst $gate] eq "NULL"} {
+    error "CTS_GATE_TARGETS names $gate, which is not in the design"
+  }
+}
+
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set trim_buffers 0
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= $trim_rounds} {incr round} {
   estimate_parasitics -placement
   lassign [::clock_arrival::measure clk] name latencies means
   set mean [dict get $means slow]
@@ -136,7 +156,11 @@ for {set round 1} {$round <= 3} {incr round} {
   set early {}
   dict for {gate times} $group_times {
     set offset [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]
-    if {$offset < -15.0} {
+    set target 0.0
+    if {[dict exists $gate_targets $gate]} {
+      set target [dict get $gate_targets $gate]
+    }
+    if {$offset < $target - 15.0} {
       lappend early $gate
       puts [format "CTS round %d  %-45s %4d registers %6.1f ps from the mean" $round $gate [llength $times] $offset]
     }
@@ -152,6 +176,49 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 puts "CTS $trim_buffers buffers ahead of early clock gates"
+dict for {gate target} $gate_targets {
+  set times [dict get $group_times $gate]
+  puts [format "CTS %-45s target %5.1f ps, %6.1f ps from the mean at the last measurement" $gate $target \
+    [expr {([tcl::mathop::+ {*}$times] / [llength $times] - $mean) * 1e12}]]
+}
+
+# LATE REGISTERS
+# Useful skew for registers that no gate serves: each leaf net's clock pins of
+# the registers that match CTS_LATE_REGISTERS (names with *) get one buffer of
+# their own. A setting of the 1000 MHz grade; unset for releases 1.0 and 1.1.
+if {[info exists ::env(CTS_LATE_REGISTERS)] && $::env(CTS_LATE_REGISTERS) ne ""} {
+  set late_pins {}
+  foreach pattern $::env(CTS_LATE_REGISTERS) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+        set iterm [$inst findITerm CLK]
+        dict lappend late_pins [[$iterm getNet] getName] $iterm
+        incr found
+      }
+    }
+    if {!$found} {
+      error "CTS_LATE_REGISTERS names $pattern, which matches no register"
+    }
+  }
+  set late_buffers 0
+  dict for {net iterms} $late_pins {
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $iterms {
+      lassign [[$iterm getInst] getLocation] inst_x inst_y
+      incr x $inst_x
+      incr y $inst_y
+      lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+    }
+    set count [llength $iterms]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] -buffer_name clock_late
+    incr late_buffers
+  }
+  puts "CTS $late_buffers buffers ahead of [tcl::mathop::+ {*}[lmap {net iterms} $late_pins {llength $iterms}]] late registers"
+}
 legalize cts_trim
 
 # PROPAGATED CLOCK

@@ -110,6 +110,44 @@ for {set row 0} {$row < $rows} {incr row} {
   }
 }
 
+# PLACES OF A REFERENCE LAYOUT
+# A layout that must take the same metal-only changes as another puts every
+# spare cell where the reference layout has it and fixes it there, so that
+# legalization moves the other cells instead (SPARE_PLACES_DB, a setting of
+# the 1000 MHz grade; releases 1.0 and 1.1 leave it unset).
+if {[info exists ::env(SPARE_PLACES_DB)] && $::env(SPARE_PLACES_DB) ne ""} {
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $::env(SPARE_PLACES_DB)
+  set reference_block [[$reference_db getChip] getBlock]
+  set placed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} {
+      continue
+    }
+    set twin [$reference_block findInst $name]
+    if {$twin eq "NULL" || [[$twin getMaster] getName] ne [[$inst getMaster] getName]} {
+      error "spares: $name has no twin of the same master in $::env(SPARE_PLACES_DB)"
+    }
+    lassign [$twin getLocation] twin_x twin_y
+    $inst setOrient [$twin getOrient]
+    $inst setLocation $twin_x $twin_y
+    $inst setPlacementStatus FIRM
+    incr placed
+  }
+  set reference_count 0
+  foreach inst [$reference_block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr reference_count
+    }
+  }
+  if {$placed != $reference_count} {
+    error "spares: $placed spare cells here, $reference_count in $::env(SPARE_PLACES_DB)"
+  }
+  odb::dbDatabase_destroy $reference_db
+  puts "SPARES $placed cells fixed at the places of $::env(SPARE_PLACES_DB)"
+}
+
 # MARKING
 # Repair and the tree builder leave the gates and ties alone. The flops stay
 # free, because the tree builder stops on a clock sink it may not touch.
