@@ -336,3 +336,24 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (74 of 368 windows), 0 routing faults
      - 6,531
+   * - grade-timing-1
+     - `release 1.1's layout timed at 1000 ps <grade-timing-1.rst>`_
+     - sign-off timing of release 1.1's routed database under the 1000 MHz
+       grade's constraints: slack by path class, before any layout work
+     - -51.4
+     - -2428.6
+     - +5.6 (FF)
+     - n/a
+     - n/a
+     - n/a
+   * - drc-seeds-3
+     - `the two undrawn windows of release 1.1 <drc-seeds-3.rst>`_
+     - DRC of seeds 7 and 8 on release 1.1's GDS: PASS in each, with windows
+       (4,5) and (8,5); 183 of 368 windows over seven draws, all 12 that the
+       new wires cross
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a
