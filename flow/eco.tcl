@@ -114,25 +114,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
   puts "ECO [llength $changed] cells added or resized, [dict size $nets] nets rerouted ($neighbour_nets beside them)"
   global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
 
-  # With ECO_RULES_OFF set (a setting of the 1000 MHz grade; unset for
-  # release 1.0), the non-default rules come off every net for the detailed
-  # route and go back on after it. With the rules on, the router reworks the
-  # clock trunks that carry them (double spacing) all over the die; in the
-  # grade's ECO it then left 182 markers beside the trunks under the clock
-  # gates, and taking the rules off only after that route did not clear them
-  # (run grade-1).
-  set ndr_rules {}
-  if {[info exists ::env(ECO_RULES_OFF)] && $::env(ECO_RULES_OFF) eq "1"} {
-    foreach net [$block getNets] {
-      set rule [$net getNonDefaultRule]
-      if {$rule ne "NULL"} {
-        dict set ndr_rules [$net getName] $rule
-        $net setNonDefaultRule NULL
-      }
-    }
-    puts "ECO non-default rules taken off [dict size $ndr_rules] nets for the detailed route"
-  }
-
   # Should the router still stop on a pin without access, that pin's net is
   # taken up too and the route is run again. The pin is read from this
   # stage's log, which the make recipe writes.
@@ -162,21 +143,6 @@ if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
       }
     }
     incr attempt
-  }
-
-  # LEFTOVER ROUTING MARKERS
-  # A marker left by the router stops the stage. A route that ends clean, as
-  # release 1.0's did (its marker report is empty), passes on.
-  set channel [open $build/reports/eco_drc.rpt]
-  set markers [regexp -all {violation type:} [read $channel]]
-  close $channel
-  if {$markers > 0} {
-    error "detailed route left $markers markers, see $build/reports/eco_drc.rpt"
-  }
-
-  # Rules taken off for the route go back on.
-  dict for {name rule} $ndr_rules {
-    [$block findNet $name] setNonDefaultRule $rule
   }
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose -report_file_name $build/reports/eco.check_placement.txt

@@ -42,15 +42,8 @@ G_TRIM_ROUNDS = 6
 # their own in the grade's placement, 282 of the 484 came out elsewhere.
 G_SPARE_PLACES = $(BUILD)/final.odb
 
-# The ECO's detailed route with the clock trunks' non-default rules off
-# (flow/eco.tcl). With them on, the router reworked the trunks and left 182
-# markers beside them under the clock gates, through its last 58 passes, and
-# taking the rules off only after that route did not clear them (run grade-1).
-G_ECO_RULES_OFF = 1
-
 G_MAKE = $(MAKE) --no-print-directory BUILD=$(G) CLOCK_PERIOD_PS=$(G_PERIOD) RTL_FILES="$(G_RTL)" \
-	CTS_GATE_TARGETS="$(G_GATE_TARGETS)" CTS_TRIM_ROUNDS=$(G_TRIM_ROUNDS) SPARE_PLACES_DB=$(G_SPARE_PLACES) \
-	ECO_RULES_OFF=$(G_ECO_RULES_OFF)
+	CTS_GATE_TARGETS="$(G_GATE_TARGETS)" CTS_TRIM_ROUNDS=$(G_TRIM_ROUNDS) SPARE_PLACES_DB=$(G_SPARE_PLACES)
 
 .PHONY: grade grade-sources grade-synth grade-place grade-signoff grade-function grade-timing-1p1
 
