@@ -61,3 +61,22 @@ start = "build/flow/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9", "V8"]
 reason = "the 1000 MHz grade drops into release 1.0's slot with no change to the chip's floorplan, channels or grid: ports, pins, pin order, outline and the M8 and M9 mesh are held against release 1.0's final database"
+
+# Hand-off abstract and timing models of the grade, committed under
+# views/grade_1000/ by make grade-views-commit.
+
+[[rebuilt]]
+committed = "views/grade_1000/ulladulla.lef"
+built = "build/grade_1000/views/ulladulla.lef"
+
+[[rebuilt]]
+committed = "views/grade_1000/ulladulla_slow.lib"
+built = "build/grade_1000/views/ulladulla_slow.lib"
+
+[[rebuilt]]
+committed = "views/grade_1000/ulladulla_typical.lib"
+built = "build/grade_1000/views/ulladulla_typical.lib"
+
+[[rebuilt]]
+committed = "views/grade_1000/ulladulla_fast.lib"
+built = "build/grade_1000/views/ulladulla_fast.lib"
