@@ -8,7 +8,8 @@ cases through it and reported only faults they could show, each with its
 failing case. The R2 rows come from a second review of the revised plan, and
 the L rows from a reading of the first signed-off layout and its records. The E
 rows come from a review of the reset check ECO plan against release 1.0 and its
-synthesized netlist. Every
+synthesized netlist, and the G rows from a review of the 1000 MHz grade's plan
+against the released project's constraints, flow and run records. Every
 fix below is part of the specification. "Passes" refers to the testbench run
 under sign-off and the proof at the commit that the runs record names.
 
@@ -274,3 +275,51 @@ under sign-off and the proof at the commit that the runs record names.
        configuration and run names. Its goals hold cells added, removed,
        moved and resized at 0.
      - Run signoff-reset-check-3 (frozen check and goals), passes
+   * - G1
+     - The plan took +61 ps for register paths at 1000 ps from a placement
+       figure with ideal clocks. Routed, register paths had far less: at
+       1000 ps they come to about -40 to -56 ps, so register paths, not the
+       west input, set the limit.
+     - high
+     - The grade's first run times release 1.1's routed layout at 1000 ps by
+       path class before any layout work, and each failing class gets a
+       fix. The worst class was the booth stage 1 registers from the write
+       tracker (-51.4 ps, 160 endpoints), whose capture branch was 65 ps
+       early while the paths out of stage 1 had +253.7 ps: the grade sets
+       useful skew at the booth stage 1 gate and three more gates
+       (``CTS_GATE_TARGETS``). The rotation select's buffer chain and the
+       other classes were left to repair at 1000 ps. No RTL change was
+       needed.
+     - Run grade-timing-1 (the table by class), then the grade's layout run
+       grade-1 and its sign-off signoff-grade-1
+   * - G2
+     - Moving the multiplier register's capture clock to the mean gains
+       about 22 ps, not 55, and costs about 15 ps of hold at FF on the issue
+       inputs.
+     - low
+     - The enable path was left to repair at 1000 ps, and no capture clock
+       was moved: the hold buffer at the register's D pin, which the
+       issue_multiplier bit needs, sits on the enable's path too, so a later
+       capture clock would be paid back there (run grade-timing-1).
+     - The grade's setup at SS and hold at FF on the west inputs (run
+       signoff-grade-1)
+   * - G3
+     - At 1000 MHz the block draws about 94 mA and drops about 8.5 mV; the
+       3% is shared with the chip grid, which release 1.1 left 13.0 mV.
+     - low
+     - The integration notes give the grade's current, drop and the chip's
+       remaining share; the drop-in covers geometry only.
+     - The grade's IR check and the integration notes' table (run
+       signoff-grade-1)
+   * - G4
+     - The period is written in four places; changing only the SDC maps the
+       grade for 1066.6 ps and reads power low, and editing the flow
+       settings in place changes release 1.0.
+     - low
+     - One make variable, ``CLOCK_PERIOD_PS`` (default 1066.6), feeds
+       synthesis, the functional SDC and the integration tables; sign-off's
+       modes set it; the grade has its own design description at 1.0 ns,
+       which clocks the bench and the power workload.
+     - Release 1.0's netlist and every stage database through the clock tree
+       byte-equal to run rebuild-1's after the change; the grade's synthesis
+       log (ABC at 1000 ps)

@@ -20,7 +20,9 @@ are release 1.0's. The timing models differ from release 1.0's by at most
 (runs/reset-check-3.rst). A first build of release 1.1 (commit 5633ec0, run
 reset-check-2) had its clock trunks rerouted and models up to 2.6 ps away
 from release 1.0's; its views are replaced. The sign-off figures that no
-script regenerates are collected in `Figures of this layout`_.
+script regenerates are collected in `Figures of this layout`_. The last
+section, `The 1000 MHz grade (release 2.0)`_, gives what differs for the
+1000 MHz grade, which drops into the same slot.
 
 Hand-off views
 ==============
@@ -436,3 +438,122 @@ tables renew themselves.
    * - output hold slack the models overstate, SS and FF
      - up to 205.7 and 122.0 ps (``l2_request_*``)
      - reset-check-3
+
+The 1000 MHz grade (release 2.0)
+================================
+
+The 1000 MHz grade is the same unit for a memory nest clocked at 1000 MHz
+(DDR5-8000's I/O clock over four): release 1.1's function and ports,
+re-implemented at a 1000 ps period (run grade-1) and signed off by run
+signoff-grade-1. It drops into release 1.0's slot: its outline, signal pins,
+pin order, supply pins and M8 and M9 mesh are release 1.0's, which sign-off's
+frozen check holds against release 1.0's final database, and its 484 spare
+cells stand at release 1.0's places. Everything above holds for the grade
+except what this section gives. Its views are built by ``make grade-views``
+into ``build/grade_1000/views/``; the abstract LEF and the three Liberty
+models are committed in ``views/grade_1000/``. The drop-in covers geometry;
+the grade's timing, current and drop are its own.
+
+Budgets at 1000 ps
+------------------
+
+The budgets are the same shares of the period, counted from the block's mean
+clock arrival as in `Interface budgets`_.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 18 40
+
+   * - ports
+     - budget
+     - outside share
+     - inside the block
+   * - ``issue_*`` inputs, ``rst_n``, ``issue_ready``, ``result_*``
+     - 65%
+     - 650 ps
+     - 350 ps
+   * - ``check_*``
+     - 50%
+     - 500 ps
+     - 500 ps
+   * - ``l2_*`` inputs and outputs
+     - 45%
+     - 450 ps
+     - 550 ps
+   * - ``scan_*``
+     - 50%
+     - 500 ps in ``func``, 5 ns in ``shift``
+     - 500 ps, 5 ns
+
+The same uncertainties apply (32 ps setup, 8 ps hold), and the port
+registers lie within sign-off's window of 50 ps (5% of the period) of the
+mean arrival.
+
+Current and drop
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - power on the workload at TT, at 1000 MHz
+     - 65.5 mW (93.6 mA at 0.70 V)
+     - signoff-grade-1
+   * - from the banks' estimate, 2.13 mW each while accessed (2.0 mW at
+       937.5 MHz scaled with the clock)
+     - 34.1 mW
+     - signoff-grade-1
+   * - static IR drop of the block, VDD and VSS
+     - 1.14% and 1.19% (8.00 and 8.35 mV of 0.70 V)
+     - signoff-grade-1
+   * - drop budget for each rail, chip and block together
+     - 3% (21 mV)
+     - specification
+   * - left to the chip grid up to the block's M9 pins
+     - 1.81% (12.65 mV)
+     - signoff-grade-1
+
+A chip grid built to release 1.1's share (13.0 mV at 88 mA) drops about
+13.8 mV at the grade's current, 22.2 mV (3.17%) with the grade's own drop,
+which exceeds the 3%; the chip grid for the grade must hold its own drop to
+the share above.
+
+Timing model of the grade
+-------------------------
+
+``make grade-read-views`` reads the committed views of the grade in a stand-in
+top at 1000 ps and writes the tables below, in the same form as those of
+`Timing model`_; the notes there on the models' nominal figures and the
+margins to keep apply to the grade as well.
+
+.. include:: integration_model_1000.rst
+
+Figures of the grade
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - figure
+     - value
+     - run
+   * - setup slack at SS
+     - +17.4 ps (release 1.1 at 1066.6 ps: +8.1 ps)
+     - signoff-grade-1
+   * - hold slack at SS, TT and FF
+     - +16.5, +9.6 and +5.1 ps
+     - signoff-grade-1
+   * - mean clock arrival at the registers with the sign-off driver, SS, TT
+       and FF
+     - 311.8, 231.0 and 187.5 ps
+     - signoff-grade-1
+   * - port registers from the mean, SS
+     - 29.7 ps (window 50 ps)
+     - signoff-grade-1
+   * - worst clock-pin slew at the registers, TT
+     - 28.5 ps
+     - signoff-grade-1

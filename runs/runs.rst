@@ -357,3 +357,44 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - 0 judged markers
      - n/a
+   * - grade-1
+     - `the 1000 MHz grade from synthesis to the GDS <grade-1.rst>`_
+     - final database and GDS of the grade with useful skew at four clock
+       gates and release 1.0's spare places; the ECO's router left 182
+       markers by its own count, two reruns did not clear them, sign-off's
+       routing check passed the layout
+     - +17.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 182 router markers, 0 in sign-off's routing check
+     - 6,598
+   * - grade-preview-1
+     - `sign-off of the first ECO's layout before the views <grade-1.rst>`__
+     - 19 of 19 checks passed (no routing, DRC, LVS, function or view checks)
+     - +17.4
+     - 0
+     - +5.1 (FF)
+     - n/a
+     - n/a
+     - 6,598
+   * - ci-4
+     - `CI with the grade's part <ci-4.rst>`_
+     - ``.ci/run`` on a clean clone at 2476dc9: 9 of 9 parts in 25.5 minutes
+       beside the grade's ECO and a sign-off run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - signoff-grade-1
+     - `the grade's whole sign-off <signoff-grade-1.rst>`_
+     - ``signoff run signoff/ulladulla_1000.toml --record``: SIGNOFF PASS,
+       30 passed, at 1000 ps
+     - +17.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,598

@@ -14,6 +14,21 @@ ulladulla,setup_slack_ns,0.008021
 ulladulla,synth_cells,42196
 ulladulla,timed_endpoints,20800
 ulladulla,wire_length_um,547073
+ulladulla_1000,bench_issue_interval,4
+ulladulla_1000,bench_latency_cycles,12
+ulladulla_1000,bench_modmul_cycles,8200
+ulladulla_1000,cell_area_um2,6598.41
+ulladulla_1000,core_area_um2,33561.3
+ulladulla_1000,die_area_um2,35195.4
+ulladulla_1000,excepted_endpoints,0
+ulladulla_1000,exceptions,2
+ulladulla_1000,hold_slack_ns,0.00506
+ulladulla_1000,period_ns,1
+ulladulla_1000,power_mw,65.5251
+ulladulla_1000,setup_slack_ns,0.01736
+ulladulla_1000,synth_cells,42196
+ulladulla_1000,timed_endpoints,20800
+ulladulla_1000,wire_length_um,549827
 ulladulla_reset_check,bench_issue_interval,4
 ulladulla_reset_check,bench_latency_cycles,12
 ulladulla_reset_check,bench_modmul_cycles,8200

@@ -7,8 +7,10 @@ to the banks and the high 64 bits to the carry register and the core. Residues m
 register and fold. The block is flat in ASAP7, clocked at 937.5 MHz, with a 64 x 64 radix-4 Booth array that takes one
 limb per cycle, so dependent instructions issue every 4 cycles and a 4,096-bit Montgomery multiply takes 8,200 cycles.
 
-The current release is 1.1: release 1.0's layout with one pin moved by a metal-only ECO, so that a result delivered
-as a reset starts still gets its check pulse (section Release 1.1 below).
+The current release of the 937.5 MHz grade is 1.1: release 1.0's layout with one pin moved by a metal-only ECO, so
+that a result delivered as a reset starts still gets its check pulse (section Release 1.1 below). Release 2.0 is the
+1000 MHz grade: release 1.1's function re-implemented at a 1000 ps period as a drop-in for release 1.0's slot (section
+Release 2.0 below).
 
 ![layout](runs/layout.png)
 
@@ -56,6 +58,82 @@ multiplier register's load enable through a fanout of 22, while that register is
 FF, so every corner that sign-off checks is seen in the flow first. Run records are in [runs/](runs/runs.rst).
 
 The block is flat, so flat timing across a hierarchy does not apply.
+
+## Release 2.0: the 1000 MHz grade
+
+![grade layout](runs/grade_1000.png)
+
+The 1000 MHz grade (run grade-1): the same colours as above; release 1.0's outline, pins, bank places, mesh and spare
+cell places.
+
+Release 2.0 is commit ef2db3e, the layout of run grade-1 and its views. It is release 1.1's function (`rtl/` and
+`tb/` with the patches in `eco/`, no RTL change of its own) built by the released flow at a 1000 ps period, for chips
+whose memory nest runs at 1000 MHz (DDR5-8000). It drops into release 1.0's slot: sign-off's frozen check holds its
+ports, pins, pin order, outline and the M8, M9 and V8 mesh to release 1.0's final database, and the 484 spare cells
+stand at release 1.0's places (`make grade-checks`). Its configuration is `signoff/ulladulla_1000.toml` with the
+locked limits `signoff/ulladulla_1000.limits.toml`, its design description `grade_1000/design.json` (1.0 ns, which
+also clocks the bench and the power workload) and its build `grade_1000/grade.mk`, under `build/grade_1000`.
+
+Run signoff-grade-1, the whole sign-off of the grade's layout and views with `--record`, ended in **SIGNOFF PASS**
+(30 checks passed) at 1000 ps, and the project's own checks passed on the same layout (`make grade-checks`; records in
+[runs/grade-1.rst](runs/grade-1.rst) and [runs/signoff-grade-1.rst](runs/signoff-grade-1.rst)). The banks are fakeram
+black boxes, so slack through them, power and IR drop are estimates, as in release 1.0.
+
+| target | limit | release 2.0 | run |
+| --- | --- | --- | --- |
+| clock, setup at SS with OCV | 1000 ps, slack >= 0 | +17.4 ps | signoff-grade-1 |
+| hold at SS and FF | slack >= 0 | +16.5 ps at SS, +5.1 ps at FF (+9.6 ps at TT) | signoff-grade-1 |
+| port registers | within sign-off's skew window | 29.7 ps from the mean arrival (window 50 ps) | signoff-grade-1 |
+| clock-pin slew | at most 60 ps at TT | 28.5 ps | signoff-grade-1 |
+| slew and capacitance | Liberty limits, every corner | none over (worst slew 313.4 ps at SS, limit 320 ps) | signoff-grade-1 |
+| latency, issue to carry | at most 12 cycles | 12, also on the final netlist | signoff-grade-1 (bench, gatesim) |
+| dependent issue interval | at most 4 cycles | 4, also on the final netlist | signoff-grade-1 (bench, gatesim) |
+| 4,096-bit Montgomery multiply | at most 8,250 cycles | 8,200 (8.2 us), also on the final netlist | signoff-grade-1 (bench, gatesim) |
+| size | about 50,000 cells (estimate) | 42,196 after synthesis, 48,743 placed (484 of them spare cells) | signoff-grade-1 |
+| SLVT share | at most 28% of cells | 17.1% | grade-1 (`make grade-checks`) |
+| drop-in | release 1.0's outline, pins, pin order, supply pins and M8/M9 mesh | held against release 1.0's final database (frozen: ports, pins, pin order, outline, M8, M9, V8); abstract LEF equal to release 1.0's; 484 spare cells at release 1.0's places | signoff-grade-1, grade-1 |
+| sixteen SRAM banks | 11,235 to 11,236.7 um2 | 11,235.8 um2 | signoff-grade-1 |
+| static IR drop | within 3% per rail | 1.14% on VDD, 1.19% on VSS (estimate); 1.81% (12.65 mV) left to the chip grid | signoff-grade-1 |
+| power on the workload at TT | reported | 65.5 mW (93.6 mA at 0.70 V), 44.2 mW of it the banks (Liberty and the 2.13 mW estimate) | signoff-grade-1 |
+| scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | grade-1 (`make grade-checks`) |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on the default draw of 74 of 368 windows, LVS clean (metal traced to the cells' pins) | signoff-grade-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff-grade-1 |
+
+The way there. The first run timed release 1.1's routed layout at 1000 ps (run grade-timing-1): -51.4 ps at SS, 206
+endpoints, nearly all booth stage 1 registers reached from the write tracker through the hazard and launch select,
+with their capture branch 65 ps early while every path out of booth stage 1 had +253.7 ps; the rotation select's chain
+of placement buffers and the `issue_valid` enable failed by 16 to 18 and 15 ps. The grade's settings, each in
+`grade_1000/grade.mk` with its reason, are the period (`CLOCK_PERIOD_PS = 1000`, one make variable that feeds
+synthesis, the functional SDC and the integration tables), useful skew at four clock gates (booth stage 1 +40 ps,
+booth operands +25, L2 response data +15, accumulator addend +10, reached by trim buffers ahead of the gates) and the
+spare cells fixed at release 1.0's places. Repair at 1000 ps did the rest; no path called for an RTL change, so the
+mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detailed router of the ECO stage left 182
+markers beside the clock trunks' double-spacing rule; the ECO stage now takes the rules off and routes the marked
+nets again when markers are left (runs/grade-1.rst).
+
+Release 1.0 and 1.1 stay as they were: with every change above and its default, release 1.0's netlist and every
+stage database through the clock tree were rebuilt byte-equal to run rebuild-1's; the routing and ECO stages, whose
+new step only runs on leftover markers, were not rebuilt for 1.0 after that step was added.
+
+Open in release 2.0, and stated in the documents:
+
+- The grade's release check is not complete: `make signoff` as one command from a fresh clone, which builds and signs
+  off all three releases (about six hours on this machine), was not run for release 2.0, and neither was release 1.0's
+  routing and ECO after the changes of this release (its netlist and every stage database through the clock tree were
+  rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl` are release 1.0's).
+  `signoff run signoff/ulladulla_1000.toml --release` was not run before this release was landed.
+- The ECO's detailed router ended with 182 markers by its own count, beside the clock trunks' double-spacing rule
+  under the clock gates, and two reruns (the rules taken off after or before the route) did not clear its count. Sign-off's
+  routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
+  (runs/grade-1.rst).
+- DRC of the grade was judged on sign-off's default draw of 74 of the 368 windows only.
+- The open items of release 1.0 stand for the grade: black-box banks with typical-only timing and estimated power and
+  IR drop, nominal timing models, surviving mutants that no port test can see.
+- CI ran 9 of 9 parts in 25.5 minutes beside the grade's ECO and a sign-off run (run ci-4); on a quiet machine it took
+  12.9 minutes before the grade's part was added (run ci-2), and it was not timed quietly since.
+
+Build it with `make grade` (release 1.0's final database first, for the spare places), `make grade-views` and
+`make grade-signoff`; `make signoff` builds and signs off release 1.0, release 1.1 and the grade in turn.
 
 ## Release 1.1
 
@@ -118,8 +196,8 @@ Open in release 1.1, and stated in the documents:
 
 Build it with `make reset-check`, which starts from `build/flow/final.odb` and writes only under `build/reset_check/`,
 and `make reset-check-views`, which writes the views into `build/reset_check/views/`. The abstract LEF and the timing
-models of release 1.1 are committed in `views/reset_check/`. `make signoff` builds and signs off release 1.0 and then
-release 1.1. Release 1.0 stays buildable: `rtl/`, `flow/` and its configuration are unchanged, and `make final` rebuilds
+models of release 1.1 are committed in `views/reset_check/`. `make signoff` builds and signs off release 1.0, then
+release 1.1 and then the 1000 MHz grade. Release 1.0 stays buildable: `rtl/`, `flow/` and its configuration are unchanged, and `make final` rebuilds
 it exactly.
 
 ## Release 1.0
@@ -172,13 +250,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the reference model's tests, the testbench with coverage and mutants under sign-off, the lock, design and
-testbench checks of release 1.1's configuration on the patched copy of the RTL and testbench, the formal proof of one
+testbench checks of release 1.1's configuration on the patched copy of the RTL and testbench, the lock and design
+checks of the 1000 MHz grade's configuration (and its bench and mutants, should the grade get RTL patches of its
+own), the formal proof of one
 limb's array and compression sum, the flow through global placement with the floorplan check and its bad cases, the
 bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
-On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), and 23.5 minutes
-at the current release beside a layout build (runs/ci-3.rst).
+On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), 23.5 minutes
+at release 1.1 beside a layout build (runs/ci-3.rst), and 25.5 minutes with the grade's part beside the grade's ECO
+and a sign-off run (runs/ci-4.rst); it was not timed on a quiet machine with the grade's part.
 
 ## Building
 
@@ -189,7 +270,7 @@ runs at 12 threads, so a stage repeats exactly. `make signoff` rebuilds all of i
 hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) and then the
 project's own checks (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and
 the bus plan), and then does the same for release 1.1 (`make reset-check-signoff`, which also runs the ECO's bad
-cases). In a fresh clone on the 15-core machine, `make signoff` took 3 h 33 min as one command (run release-4), with
+cases) and for the 1000 MHz grade (`make grade-signoff`, which also checks the spare places and the floorplan). In a fresh clone on the 15-core machine, `make signoff` took 3 h 33 min as one command (run release-4), with
 other runs beside it for its first half hour: 2 h 15 min to release 1.0's GDS and views, 22 minutes for its sign-off
 and checks, 32 for the ECO and its views and 23 for the ECO's sign-off, checks and bad cases. It needs about 27 GB of
 memory, for detailed routing.
@@ -206,9 +287,10 @@ models to `views/`, where sign-off holds them equal to every rebuild. `make read
   clocking, spare cells and power.
 - [Interface](doc/interface.rst): ports, registers and port timing, and the outcome where requests meet.
 - [Integration notes](doc/integration.rst): outline, pins, power, clock, reset, scan, memories and timing model for
-  the chip team.
+  the chip team, with the 1000 MHz grade's budgets, current, drop and models in a section of their own.
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each.
-- [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the routed database by `make bus-plan`.
+- [Bus plan](doc/bus_plan.rst): every bus of 64 bits or more, generated from the routed database by `make bus-plan`;
+  [the 1000 MHz grade's](doc/bus_plan_1000.rst) by `make grade-checks`, at 1000 ps.
 - [Runs](runs/runs.rst): a row and a record for each run that decided something. The reset check ECO of release 1.1
   is in [runs/reset-check-3.rst](runs/reset-check-3.rst) and its release check in
   [runs/release-3.rst](runs/release-3.rst).
