@@ -27,7 +27,8 @@ The new part, ``grade-function``, runs the grade's lock and design checks
 (about half a minute); the grade's RTL is release 1.1's, so its bench and
 mutants are release 1.1's, which ``reset-check-function`` and ``function``
 run. Run ci-2 passed the eight earlier parts in 12 min 51 s with the machine to
-itself; CI was not timed on a quiet machine with the grade's part. The
+itself; with the grade's part and the machine to itself it took 17 min 26 s
+(run ci-5). The
 commits after 2476dc9 change the ECO script (and then restore it), the
 grade's settings, views, records and documents, none of them an input of a
 CI part but the grade's configuration, whose lock and design checks passed

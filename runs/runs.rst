@@ -398,3 +398,23 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (74 of 368 windows), 0 routing faults
      - 6,598
+   * - release-grade-1
+     - `the grade's release run <release-grade-1.rst>`_
+     - ``signoff run signoff/ulladulla_1000.toml --release`` at fc26c7c:
+       SIGNOFF PASS, 31 passed, record 17 of 17, nothing open
+     - +17.4
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0 judged markers (74 of 368 windows), 0 routing faults
+     - 6,598
+   * - ci-5
+     - `CI on a quiet machine with the grade's part <ci-5.rst>`_
+     - ``.ci/run`` on a clean clone at fc26c7c: 9 of 9 parts in 17.4 minutes
+       with the machine to itself
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

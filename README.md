@@ -97,7 +97,7 @@ black boxes, so slack through them, power and IR drop are estimates, as in relea
 | power on the workload at TT | reported | 65.5 mW (93.6 mA at 0.70 V), 44.2 mW of it the banks (Liberty and the 2.13 mW estimate) | signoff-grade-1 |
 | scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | grade-1 (`make grade-checks`) |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers on the default draw of 74 of 368 windows, LVS clean (metal traced to the cells' pins) | signoff-grade-1 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed | signoff-grade-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release` passed too (31) | signoff-grade-1, release-grade-1 |
 
 The way there. The first run timed release 1.1's routed layout at 1000 ps (run grade-timing-1): -51.4 ps at SS, 206
 endpoints, nearly all booth stage 1 registers reached from the write tracker through the hazard and launch select,
@@ -120,8 +120,8 @@ Open in release 2.0, and stated in the documents:
 - The grade's release check is not complete: `make signoff` as one command from a fresh clone, which builds and signs
   off all three releases (about six hours on this machine), was not run for release 2.0, and neither was release 1.0's
   routing and ECO after the changes of this release (its netlist and every stage database through the clock tree were
-  rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl` are release 1.0's).
-  `signoff run signoff/ulladulla_1000.toml --release` was not run before this release was landed.
+  rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl` are release 1.0's). `signoff run
+  signoff/ulladulla_1000.toml --release` passed with nothing open (31 passed, record 17 of 17; run release-grade-1).
 - The ECO's detailed router ended with 182 markers by its own count, beside the clock trunks' double-spacing rule
   under the clock gates, and two reruns (the rules taken off after or before the route) did not clear its count. Sign-off's
   routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
@@ -129,8 +129,6 @@ Open in release 2.0, and stated in the documents:
 - DRC of the grade was judged on sign-off's default draw of 74 of the 368 windows only.
 - The open items of release 1.0 stand for the grade: black-box banks with typical-only timing and estimated power and
   IR drop, nominal timing models, surviving mutants that no port test can see.
-- CI ran 9 of 9 parts in 25.5 minutes beside the grade's ECO and a sign-off run (run ci-4); on a quiet machine it took
-  12.9 minutes before the grade's part was added (run ci-2), and it was not timed quietly since.
 
 Build it with `make grade` (release 1.0's final database first, for the spare places), `make grade-views` and
 `make grade-signoff`; `make signoff` builds and signs off release 1.0, release 1.1 and the grade in turn.
@@ -259,7 +257,7 @@ bad cases of the own checks, and `signoff run --early` on the globally placed da
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
 On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), 23.5 minutes
 at release 1.1 beside a layout build (runs/ci-3.rst), and 25.5 minutes with the grade's part beside the grade's ECO
-and a sign-off run (runs/ci-4.rst); it was not timed on a quiet machine with the grade's part.
+and a sign-off run (runs/ci-4.rst), and 17.4 minutes with the grade's part on a quiet machine (runs/ci-5.rst).
 
 ## Building
 
