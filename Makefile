@@ -188,15 +188,30 @@ picture: $(BUILD)/final.odb
 # SIGN-OFF
 # Rebuilds every stage of release 1.0 up to the GDS and the hand-off views, runs
 # its whole sign-off and the project's own checks, and then does the same for
-# release 1.1, the reset check ECO on that layout (eco/reset_check.mk). It
-# takes hours. Last it builds and signs off the 1000 MHz grade (release 2.0,
-# grade_1000/grade.mk). SIGNOFF_FLAGS passes --record or --release to all three.
-.PHONY: signoff
-signoff: final views
+# release 1.1, the reset check ECO on that layout (eco/reset_check.mk), and for
+# the 1000 MHz grade (release 2.0, grade_1000/grade.mk). SIGNOFF_FLAGS passes
+# --record or --release to all three. It takes hours, so the two layouts are
+# built side by side in three steps, each a make of its own:
+#   1. release 1.0 up to its clock tree, and the grade up to global placement;
+#   2. release 1.0's detailed route and ECO, and the grade's spare cells (at
+#      release 1.0's places from its clock tree on), scan chains and clock tree;
+#   3. release 1.0's and 1.1's sign-off in turn, and the grade's route, ECO and
+#      sign-off.
+# A detailed route or an ECO takes about 26 GB at its peak (route and ECO logs
+# of runs rebuild-1 and grade-1), and the machine has 47 GB, so the steps never
+# run two of them at once: the grade routes only once release 1.0's final
+# database exists. Each stage runs at its own fixed thread count, so a stage
+# gives the same database side by side as alone.
+.PHONY: signoff signoff-releases
+signoff:
+	$(MAKE) --no-print-directory -j 2 $(BUILD)/cts.odb grade-stage-global
+	$(MAKE) --no-print-directory -j 2 $(BUILD)/final.odb grade-front
+	$(MAKE) --no-print-directory -j 2 signoff-releases grade-signoff
+
+signoff-releases: final views
 	signoff run signoff/ulladulla.toml -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory reset-check-signoff
-	$(MAKE) --no-print-directory grade-signoff
 
 # LATER STAGES AND OWN CHECKS
 -include flow/backend.mk scripts/checks.mk eco/reset_check.mk grade_1000/grade.mk

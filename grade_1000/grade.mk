@@ -40,7 +40,14 @@ G_TRIM_ROUNDS = 6
 # The spare cells at release 1.0's places (flow/spares.tcl), so that a
 # metal-only change drawn for one release applies to the other. Legalized on
 # their own in the grade's placement, 282 of the 484 came out elsewhere.
-G_SPARE_PLACES = $(BUILD)/final.odb
+# Release 1.0's spare cells stand where its final database has them from its
+# clock tree stage on (scripts/spare_places.tcl: all 484 of build/flow/cts.odb
+# as in build/flow/final.odb, while 23 tie cells of placed.odb move in the
+# tree stage's legalization), so the grade reads them from the tree stage's
+# database and can be placed while release 1.0 routes. The check of the
+# grade's final layout compares it with release 1.0's final database.
+G_SPARE_PLACES = $(BUILD)/cts.odb
+G_SPARE_REFERENCE = $(BUILD)/final.odb
 
 G_MAKE = $(MAKE) --no-print-directory BUILD=$(G) CLOCK_PERIOD_PS=$(G_PERIOD) RTL_FILES="$(G_RTL)" \
 	CTS_GATE_TARGETS="$(G_GATE_TARGETS)" CTS_TRIM_ROUNDS=$(G_TRIM_ROUNDS) SPARE_PLACES_DB=$(G_SPARE_PLACES)
@@ -65,8 +72,14 @@ grade-synth: $(G_SOURCES)/applied
 grade-place: $(G_SOURCES)/applied
 	$(G_MAKE) place
 
-# The spare places come from release 1.0's final database, built first.
-grade: $(G_SOURCES)/applied $(BUILD)/final.odb
+# The grade up to its clock tree needs release 1.0's tree stage for the spare
+# places; its route waits for release 1.0's final database, so that two detailed
+# routes or ECOs never run at once (make signoff builds both side by side).
+.PHONY: grade-front
+grade-front: $(G_SOURCES)/applied $(G_SPARE_PLACES)
+	$(G_MAKE) cts
+
+grade: grade-front $(BUILD)/final.odb
 	$(G_MAKE) final
 
 # One stage of the released flow for the grade, as make grade-stage-cts.
@@ -116,12 +129,12 @@ grade-checks: $(G_SOURCES)/applied
 # The spare cells of the grade's final layout must stand where release 1.0's
 # do; the globally placed database, which has none yet, must fail.
 .PHONY: grade-spare-places grade-spare-places-bad
-grade-spare-places: $(G)/final.odb scripts/spare_places.tcl
-	SPARE_DB=$(G)/final.odb SPARE_REFERENCE=$(G_SPARE_PLACES) openroad -no_init -no_splash -exit scripts/spare_places.tcl \
+grade-spare-places: $(G)/final.odb $(G_SPARE_REFERENCE) scripts/spare_places.tcl
+	SPARE_DB=$(G)/final.odb SPARE_REFERENCE=$(G_SPARE_REFERENCE) openroad -no_init -no_splash -exit scripts/spare_places.tcl \
 	  2>&1 | tee $(G)/logs/spare_places.log
 
 grade-spare-places-bad: $(G)/global.odb scripts/spare_places.tcl
-	@if SPARE_DB=$(G)/global.odb SPARE_REFERENCE=$(G_SPARE_PLACES) openroad -no_init -no_splash -exit scripts/spare_places.tcl \
+	@if SPARE_DB=$(G)/global.odb SPARE_REFERENCE=$(G_SPARE_REFERENCE) openroad -no_init -no_splash -exit scripts/spare_places.tcl \
 	  > $(G)/logs/spare_places_bad.log 2>&1; then echo "spare places: passed a layout without spare cells"; exit 1; fi; \
 	grep -qF "spare cells differ" $(G)/logs/spare_places_bad.log || { echo "spare places: failed without its verdict"; exit 1; }; \
 	echo "spare places: the globally placed database was rejected as expected (spare cells differ)"
