@@ -108,12 +108,12 @@ synthesis, the functional SDC and the integration tables), useful skew at four c
 booth operands +25, L2 response data +15, accumulator addend +10, reached by trim buffers ahead of the gates) and the
 spare cells fixed at release 1.0's places. Repair at 1000 ps did the rest; no path called for an RTL change, so the
 mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detailed router of the ECO stage left 182
-markers beside the clock trunks' double-spacing rule; the ECO stage now takes the rules off and routes the marked
-nets again when markers are left (runs/grade-1.rst).
+markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not clear its count and
+were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
 
 Release 1.0 and 1.1 stay as they were: with every change above and its default, release 1.0's netlist and every
-stage database through the clock tree were rebuilt byte-equal to run rebuild-1's; the routing and ECO stages, whose
-new step only runs on leftover markers, were not rebuilt for 1.0 after that step was added.
+stage database through the clock tree were rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl`
+are release 1.0's.
 
 Open in release 2.0, and stated in the documents:
 
@@ -130,8 +130,9 @@ Open in release 2.0, and stated in the documents:
 - The open items of release 1.0 stand for the grade: black-box banks with typical-only timing and estimated power and
   IR drop, nominal timing models, surviving mutants that no port test can see.
 
-Build it with `make grade` (release 1.0's final database first, for the spare places), `make grade-views` and
-`make grade-signoff`; `make signoff` builds and signs off release 1.0, release 1.1 and the grade in turn.
+Build it with `make grade` (release 1.0's tree-stage database first, for the spare places, and its final database
+before the grade's route, so that two detailed routes never run at once), `make grade-views` and `make grade-signoff`;
+`make signoff` builds and signs off release 1.0, release 1.1 and the grade.
 
 ## Release 1.1
 
@@ -268,7 +269,12 @@ runs at 12 threads, so a stage repeats exactly. `make signoff` rebuilds all of i
 hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release` are passed on) and then the
 project's own checks (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and
 the bus plan), and then does the same for release 1.1 (`make reset-check-signoff`, which also runs the ECO's bad
-cases) and for the 1000 MHz grade (`make grade-signoff`, which also checks the spare places and the floorplan). In a fresh clone on the 15-core machine, `make signoff` took 3 h 33 min as one command (run release-4), with
+cases) and for the 1000 MHz grade (`make grade-signoff`, which also checks the spare places and the floorplan). It
+builds release 1.0 and the grade side by side in three steps, so that two detailed routes or ECOs, about 26 GB each,
+never run at once: release 1.0 to its clock tree beside the grade to global placement; release 1.0's route and ECO
+beside the grade's spare cells, chains and tree; then release 1.0's and 1.1's sign-off in turn beside the grade's
+route, ECO and sign-off. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one
+command in a fresh clone on the 15-core machine (run release-4), with
 other runs beside it for its first half hour: 2 h 15 min to release 1.0's GDS and views, 22 minutes for its sign-off
 and checks, 32 for the ECO and its views and 23 for the ECO's sign-off, checks and bad cases. It needs about 27 GB of
 memory, for detailed routing.
