@@ -102,7 +102,9 @@ G_HEADER = sed -i '1s/make views/make grade-views/'
 
 .PHONY: grade-views grade-views-commit grade-checks grade-picture grade-read-views
 
-grade-views: $(G_SOURCES)/applied
+# After the grade's final database, never beside its route: a recursive make of
+# the views alongside make grade would build the same stages twice at once.
+grade-views: grade
 	$(G_MAKE) views
 	$(G_HEADER) $(G_VIEWS)/ulladulla.lef $(addprefix $(G_VIEWS)/,$(VIEW_MODELS))
 
