@@ -418,3 +418,14 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - drc-seeds-4
+     - `the grade's layout where the ECO's router left markers <drc-seeds-4.rst>`_
+     - DRC of seeds 12, 14, 15, 16, 22 and 23 on the grade's GDS: PASS in each;
+       191 of 368 windows over seven draws, 41 of the 44 windows that hold the
+       router's 182 markers (176 of them)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a
