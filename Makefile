@@ -17,6 +17,14 @@ NUM_CORES = 12
 CLOCK_PERIOD_PS ?= 1066.6
 export CLOCK_PERIOD_PS
 
+# MEMORY
+# A detailed route or an ECO of the whole layout takes 24 to 27 GB at its peak
+# (release 1.0's route and ECO, release 1.1's ECO route, the grade's route and
+# ECO), and the machine has 47 GB. Those stages take this lock, so that two of
+# them never run at once, whichever builds run side by side on the machine.
+HEAVY_LOCK ?= /tmp/ulladulla-detailed-route.lock
+HEAVY = flock $(HEAVY_LOCK) env
+
 # ORFS SYNTHESIS
 ORFS_WORK = $(abspath $(BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/ulladulla/base
@@ -197,11 +205,10 @@ picture: $(BUILD)/final.odb
 #      release 1.0's places from its clock tree on), scan chains and clock tree;
 #   3. release 1.0's and 1.1's sign-off in turn, and the grade's route, ECO and
 #      sign-off.
-# A detailed route or an ECO takes about 26 GB at its peak (route and ECO logs
-# of runs rebuild-1 and grade-1), and the machine has 47 GB, so the steps never
-# run two of them at once: the grade routes only once release 1.0's final
-# database exists. Each stage runs at its own fixed thread count, so a stage
-# gives the same database side by side as alone.
+# The grade routes only once release 1.0's final database exists, and every
+# detailed route or ECO takes the memory lock (HEAVY), so that two of them never
+# run at once. Each stage runs at its own fixed thread count, so a stage gives
+# the same database side by side as alone.
 .PHONY: signoff signoff-releases
 signoff:
 	$(MAKE) --no-print-directory -j 2 $(BUILD)/cts.odb grade-stage-global

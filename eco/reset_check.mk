@@ -67,7 +67,7 @@ $(RC)/proof.pass: $(RC)/edited.odb $(RC)/synth.v $(RC_CONFIG)
 
 # ROUTE, EXTRACTION AND GDS
 $(RC)/final.odb $(RC)/final.def $(RC)/final.v $(RC)/rerouted_nets.txt &: $(RC)/proof.pass $(RC)/edited.v $(BUILD)/final.odb eco/reset_check.tcl $(STAGE_SCRIPTS)
-	RESET_CHECK_STEP=route $(RC_OPENROAD) eco/reset_check.tcl 2>&1 | tee $(RC)/logs/route.log
+	RESET_CHECK_STEP=route $(HEAVY) $(RC_OPENROAD) eco/reset_check.tcl 2>&1 | tee $(RC)/logs/route.log
 
 $(RC)/final.spef: $(RC)/final.odb flow/extract.tcl $(STAGE_SCRIPTS)
 	EXTRACT_STAGE=final FLOW_BUILD=$(RC) FLOW_VARS=$(ORFS_VARS) openroad -threads $(NUM_CORES) -no_init -no_splash -exit \

@@ -17,13 +17,13 @@ $(BUILD)/cts.odb: $(BUILD)/stitched.odb flow/cts.tcl $(BACKEND_SCRIPTS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/cts.log
 
 $(BUILD)/routed.odb: $(BUILD)/cts.odb flow/route.tcl $(BACKEND_SCRIPTS)
-	$(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
+	$(HEAVY) $(OPENROAD) flow/route.tcl 2>&1 | tee $(BUILD)/logs/route.log
 
 $(BUILD)/routed.spef: $(BUILD)/routed.odb flow/extract.tcl $(STAGE_SCRIPTS)
 	EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/extract_routed.log
 
 $(BUILD)/final.odb: $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl $(BACKEND_SCRIPTS)
-	FLOW_CORNERS="slow typical fast" $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
+	FLOW_CORNERS="slow typical fast" $(HEAVY) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/eco.log
 
 $(BUILD)/final.def: $(BUILD)/final.odb
 
