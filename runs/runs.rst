@@ -429,3 +429,13 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - 0 judged markers
      - n/a
+   * - ci-6
+     - `CI beside the grade's detailed route <ci-6.rst>`_
+     - ``.ci/run`` on a clean clone at 3be19ab, niced beside a detailed route:
+       9 of 9 parts in 31.9 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
