@@ -22,7 +22,7 @@ detailed route of run release-5 held 12 threads. It passed all nine parts in
     real    31m56.080s
 
 The time is over the 20 minutes that CI is held to because of the route
-beside it: the commits since run ci-5 (17 min 26 s with the machine to
-itself) change no input of the CI parts, only the ``signoff`` target, the
-grade's order of stages and the lock around whole-layout routes, none of which
-CI runs. CI was not timed again on a quiet machine at this commit.
+beside it. The commits since run ci-5 (17 min 26 s with the machine to
+itself) change none of the rules that CI runs: they change the ``signoff``
+target, the order of the grade's stages, the lock around whole-layout routes
+and ``scripts/drc_windows.py``, none of which CI runs. CI was not timed again on a quiet machine at this commit.
