@@ -439,3 +439,16 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - n/a
      - n/a
+   * - release-5
+     - `make signoff of all three releases in a fresh clone <release-5.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, in three
+       invocations (two fixes of the side-by-side order): releases 1.0 and
+       1.1 with run rebuild-1's and reset-check-3's DEFs, SIGNOFF PASS (28 and
+       31 passed); the grade with grade-1's DEF, SIGNOFF PASS (30 passed);
+       the project's checks passed on all three
+     - +17.4 (grade)
+     - 0
+     - +5.1 (FF, grade)
+     - 0
+     - 0 judged markers (default draws)
+     - 6,598 (grade)

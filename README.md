@@ -111,17 +111,23 @@ mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detai
 markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not clear its count and
 were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
 
-Release 1.0 and 1.1 stay as they were: with every change above and its default, release 1.0's netlist and every
-stage database through the clock tree were rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl`
-are release 1.0's.
+Release 1.0 and 1.1 stay as they were. The release check of release 2.0 (run release-5, runs/release-5.rst) ran
+`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with `build/` linked to an empty folder: release 1.0's final DEF
+came out equal to run rebuild-1's (md5 f3fcbe22) and release 1.1's to run reset-check-3's (md5 47a9c4c2), both
+signed off again (SIGNOFF PASS, 28 and 31 passed) with their views equal to the committed ones, and `make checks`
+passed on both. The grade came out equal to run grade-1's layout (DEF md5 dcb47783), signed off again (SIGNOFF PASS,
+30 passed, setup +17.4 ps, hold +5.1 ps) and passed `make grade-checks`.
 
 Open in release 2.0, and stated in the documents:
 
-- The grade's release check is not complete: `make signoff` as one command from a fresh clone, which builds and signs
-  off all three releases (about six hours on this machine), was not run for release 2.0, and neither was release 1.0's
-  routing and ECO after the changes of this release (its netlist and every stage database through the clock tree were
-  rebuilt byte-equal to run rebuild-1's; `flow/route.tcl` and `flow/eco.tcl` are release 1.0's). `signoff run
-  signoff/ulladulla_1000.toml --release` passed with nothing open (31 passed, record 17 of 17; run release-grade-1).
+- The release check did not run as one uninterrupted command. Two faults of the side-by-side order in `make
+  signoff` showed in it: the grade's views and route built the same stages twice at once (fixed at 6ec89a3), and
+  release 1.1's ECO route (24 GB) beside the grade's route (26 GB) made the kernel kill the grade's (fixed at 3be19ab
+  with a lock around every whole-layout route and ECO). The clone was brought to each fix and the build went on from
+  the databases already built, the grade by `make grade-signoff SIGNOFF_FLAGS=--record`. `make signoff` at 3be19ab
+  has not run end to end as one invocation (about five and a half hours here). `signoff run
+  signoff/ulladulla_1000.toml --release` passed with nothing open on the same layout (31 passed, record 17 of 17; run
+  release-grade-1) and was not repeated.
 - The ECO's detailed router ended with 182 markers by its own count, beside the clock trunks' double-spacing rule
   under the clock gates, and two reruns (the rules taken off after or before the route) did not clear its count. Sign-off's
   routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
@@ -133,8 +139,8 @@ Open in release 2.0, and stated in the documents:
   IR drop, nominal timing models, surviving mutants that no port test can see.
 
 Build it with `make grade` (release 1.0's tree-stage database first, for the spare places, and its final database
-before the grade's route, so that two detailed routes never run at once), `make grade-views` and `make grade-signoff`;
-`make signoff` builds and signs off release 1.0, release 1.1 and the grade.
+before the grade's route), `make grade-views` and `make grade-signoff`; `make signoff` builds and signs off release
+1.0, release 1.1 and the grade.
 
 ## Release 1.1
 
@@ -187,8 +193,8 @@ Open in release 1.1, and stated in the documents:
 
 - The check register's reset can no longer be seen at the ports (the early reset already clears its input), so a
   mutant that removes it would survive any test at the ports.
-- DRC of the ECO's layout was judged on 167 of the 368 windows over five draws (runs signoff-reset-check-3 and
-  drc-seeds-2), with no judged marker; two of the twelve windows that the new wires cross were not drawn.
+- DRC of the ECO's layout was judged on 183 of the 368 windows over seven draws (runs signoff-reset-check-3,
+  drc-seeds-2 and drc-seeds-3), with no judged marker; all twelve windows that the new wires cross were drawn.
 - After a random power-up, release 1.1 may show one meaningless check pulse at R+3 of the first reset, while `rst_n`
   is still low; the interface leaves the outputs undefined until the first reset has acted. Sign-off's gate-level
   runs start from three random states and from all ones and find every output 0 from the release edge Q on; the
@@ -272,11 +278,14 @@ hand-off views, runs the whole sign-off (`SIGNOFF_FLAGS=--record` or `--release`
 project's own checks (`make checks`: scan shift through every chain, four-state reset, chain balance, SLVT share and
 the bus plan), and then does the same for release 1.1 (`make reset-check-signoff`, which also runs the ECO's bad
 cases) and for the 1000 MHz grade (`make grade-signoff`, which also checks the spare places and the floorplan). It
-builds release 1.0 and the grade side by side in three steps, so that two detailed routes or ECOs, about 26 GB each,
-never run at once: release 1.0 to its clock tree beside the grade to global placement; release 1.0's route and ECO
-beside the grade's spare cells, chains and tree; then release 1.0's and 1.1's sign-off in turn beside the grade's
-route, ECO and sign-off. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one
-command in a fresh clone on the 15-core machine (run release-4), with
+builds release 1.0 and the grade side by side in three steps: release 1.0 to its clock tree beside the grade to global
+placement; release 1.0's route and ECO beside the grade's spare cells, chains and tree; then release 1.0's and 1.1's
+views, sign-off and checks in turn beside the grade's route, ECO, views and sign-off. A detailed route or ECO of a
+whole layout takes 24 to 27 GB, so each takes one lock (`HEAVY` in the Makefile, by flock) and two never run at once,
+whatever else runs on the machine. In run release-5 (a fresh clone, three invocations, runs/release-5.rst) release
+1.0 reached its GDS in 2 h 12 min (the grade to its clock tree beside it), and the grade's route, ECO and GDS took 2 h 12 min with nothing beside them but a
+CI run. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one command in a fresh
+clone on the 15-core machine (run release-4), with
 other runs beside it for its first half hour: 2 h 15 min to release 1.0's GDS and views, 22 minutes for its sign-off
 and checks, 32 for the ECO and its views and 23 for the ECO's sign-off, checks and bad cases. It needs about 27 GB of
 memory, for detailed routing.
