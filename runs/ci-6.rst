@@ -1,6 +1,6 @@
-=========================================
+==========================================
 CI-6: CI beside the grade's detailed route
-=========================================
+==========================================
 
 ``.ci/run`` ran on a clean clone at commit 3be19ab (the side-by-side
 ``make signoff`` and the memory lock) with the locked limits beside it and a
