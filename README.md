@@ -264,9 +264,11 @@ limb's array and compression sum, the flow through global placement with the flo
 bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
+The layout build also needs KLayout and `flock` (Debian's util-linux), which the machine has.
 On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), 23.5 minutes
 at release 1.1 beside a layout build (runs/ci-3.rst), and 25.5 minutes with the grade's part beside the grade's ECO
-and a sign-off run (runs/ci-4.rst), and 17.4 minutes with the grade's part on a quiet machine (runs/ci-5.rst).
+and a sign-off run (runs/ci-4.rst), 17.4 minutes with the grade's part on a quiet machine (runs/ci-5.rst), and
+31.9 minutes niced beside the grade's detailed route (runs/ci-6.rst).
 
 ## Building
 
