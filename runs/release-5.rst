@@ -146,8 +146,18 @@ The grade
 
 Invocation 3 took 2 h 48 min (10:21 to 13:09). The grade came out equal to
 run grade-1's layout, so its figures in the README stand as runs grade-1 and
-signoff-grade-1 recorded them, and run release-grade-1 (``--release``, nothing
-open) was made on the same layout; it was not repeated here.
+signoff-grade-1 recorded them.
+
+The grade's release run was then made in the same clone, on this build, at
+commit 6fbc45b (which changes only ``README.md`` and ``runs/`` after
+3be19ab), with the machine to itself, from 13:11 to 13:38::
+
+    signoff run signoff/ulladulla_1000.toml --release -j 8 --out build/signoff/grade_release
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS ulladulla_1000: 31 passed; not applicable: antenna, levels, faults
+
+Nothing was open (``signoff/pending`` is empty).
 
 What stays open
 ===============

@@ -445,7 +445,8 @@ area from the stage's report; the banks add 11,236 um2.
        invocations (two fixes of the side-by-side order): releases 1.0 and
        1.1 with run rebuild-1's and reset-check-3's DEFs, SIGNOFF PASS (28 and
        31 passed); the grade with grade-1's DEF, SIGNOFF PASS (30 passed);
-       the project's checks passed on all three
+       the project's checks passed on all three; the grade's ``--release``
+       run then passed (31 passed, nothing open)
      - +17.4 (grade)
      - 0
      - +5.1 (FF, grade)

@@ -126,8 +126,8 @@ Open in release 2.0, and stated in the documents:
   with a lock around every whole-layout route and ECO). The clone was brought to each fix and the build went on from
   the databases already built, the grade by `make grade-signoff SIGNOFF_FLAGS=--record`. `make signoff` at 3be19ab
   has not run end to end as one invocation (about five and a half hours here). `signoff run
-  signoff/ulladulla_1000.toml --release` passed with nothing open on the same layout (31 passed, record 17 of 17; run
-  release-grade-1) and was not repeated.
+  signoff/ulladulla_1000.toml --release` passed with nothing open on the grade's build in that clone (31 passed,
+  record 17 of 17; run release-5), as it had on run grade-1's layout (run release-grade-1).
 - The ECO's detailed router ended with 182 markers by its own count, beside the clock trunks' double-spacing rule
   under the clock gates, and two reruns (the rules taken off after or before the route) did not clear its count. Sign-off's
   routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
