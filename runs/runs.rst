@@ -453,3 +453,14 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (default draws)
      - 6,598 (grade)
+   * - drc-seeds-5
+     - `four more draws on the grade's layout <drc-seeds-5.rst>`_
+     - DRC of seeds 37, 38, 59 and 36 on the grade's GDS: PASS in each;
+       214 of 368 windows over eleven draws; seeds 11 to 59 reach none of the
+       three marker windows over the banks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged markers
+     - n/a

@@ -96,7 +96,7 @@ black boxes, so slack through them, power and IR drop are estimates, as in relea
 | static IR drop | within 3% per rail | 1.14% on VDD, 1.19% on VSS (estimate); 1.81% (12.65 mV) left to the chip grid | signoff-grade-1 |
 | power on the workload at TT | reported | 65.5 mW (93.6 mA at 0.70 V), 44.2 mW of it the banks (Liberty and the 2.13 mW estimate) | signoff-grade-1 |
 | scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | grade-1 (`make grade-checks`) |
-| DRC and LVS | no class beyond a stock block's | 0 judged markers on the default draw of 74 of 368 windows and on six more (191 windows in all), LVS clean (metal traced to the cells' pins) | signoff-grade-1, drc-seeds-4 |
+| DRC and LVS | no class beyond a stock block's | 0 judged markers on the default draw of 74 of 368 windows and on ten more (214 windows in all), LVS clean (metal traced to the cells' pins) | signoff-grade-1, drc-seeds-4, drc-seeds-5 |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release` passed too (31) | signoff-grade-1, release-grade-1 |
 
 The way there. The first run timed release 1.1's routed layout at 1000 ps (run grade-timing-1): -51.4 ps at SS, 206
@@ -133,8 +133,9 @@ Open in release 2.0, and stated in the documents:
   routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
   (runs/grade-1.rst). Seven DRC draws judged 41 of the 44 windows that hold the router's markers (176 of the 182):
   the kit's deck gave no M2 or M3 marker there, judged or not (run drc-seeds-4).
-- DRC of the grade was judged on seven draws, 191 of the 368 windows (runs signoff-grade-1 and drc-seeds-4); 177
-  windows, three of them with 6 of the router's markers, stay undrawn.
+- DRC of the grade was judged on eleven draws, 214 of the 368 windows (runs signoff-grade-1, drc-seeds-4 and
+  drc-seeds-5); 154 windows stay undrawn. Three of them, over the banks, hold 6 of the router's markers, and none of
+  49 further seeds' draws would have reached them, since the draw rarely picks a window over the banks.
 - The open items of release 1.0 stand for the grade: black-box banks with typical-only timing and estimated power and
   IR drop, nominal timing models, surviving mutants that no port test can see.
 
