@@ -464,3 +464,16 @@ area from the stage's report; the banks add 11,236 um2.
      - n/a
      - 0 judged markers
      - n/a
+   * - release-6
+     - `make signoff of all three releases in one command <release-6.rst>`_
+     - ``make signoff SIGNOFF_FLAGS=--record`` as one command in a fresh
+       clone at 83b5f20, 6 h 5 min, exit status 0: releases 1.0, 1.1 and the
+       grade with run release-5's final DEFs, SIGNOFF PASS (29, 31 and 30
+       passed), the project's checks passed on all three, the lock exercised;
+       the grade's ``--release`` run passed (31 passed, record 17 of 17)
+     - +17.4 (grade)
+     - 0
+     - +5.1 (FF, grade)
+     - 0
+     - 0 judged markers (default draws)
+     - 6,598 (grade)

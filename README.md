@@ -97,7 +97,7 @@ black boxes, so slack through them, power and IR drop are estimates, as in relea
 | power on the workload at TT | reported | 65.5 mW (93.6 mA at 0.70 V), 44.2 mW of it the banks (Liberty and the 2.13 mW estimate) | signoff-grade-1 |
 | scan | sixteen chains within 10% | 16 chains of 276 and 277 flops (ratio 1.004), flushed through the final netlist | grade-1 (`make grade-checks`) |
 | DRC and LVS | no class beyond a stock block's | 0 judged markers on the default draw of 74 of 368 windows and on ten more (214 windows in all), LVS clean (metal traced to the cells' pins) | signoff-grade-1, drc-seeds-4, drc-seeds-5 |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release` passed too (31) | signoff-grade-1, release-grade-1 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed; `--release` passed too (31) | signoff-grade-1, release-grade-1, release-6 |
 
 The way there. The first run timed release 1.1's routed layout at 1000 ps (run grade-timing-1): -51.4 ps at SS, 206
 endpoints, nearly all booth stage 1 registers reached from the write tracker through the hazard and launch select,
@@ -111,23 +111,18 @@ mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detai
 markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not clear its count and
 were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
 
-Release 1.0 and 1.1 stay as they were. The release check of release 2.0 (run release-5, runs/release-5.rst) ran
-`make signoff SIGNOFF_FLAGS=--record` in a fresh clone with `build/` linked to an empty folder: release 1.0's final DEF
-came out equal to run rebuild-1's (md5 f3fcbe22) and release 1.1's to run reset-check-3's (md5 47a9c4c2), both
-signed off again (SIGNOFF PASS, 28 and 31 passed) with their views equal to the committed ones, and `make checks`
-passed on both. The grade came out equal to run grade-1's layout (DEF md5 dcb47783), signed off again (SIGNOFF PASS,
-30 passed, setup +17.4 ps, hold +5.1 ps) and passed `make grade-checks`.
+Release 1.0 and 1.1 stay as they were. The release check of release 2.0 (run release-6, runs/release-6.rst) ran
+`make signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone at 83b5f20 with `build/` linked to an empty
+folder, in 6 h 5 min with exit status 0: release 1.0's final DEF came out equal to run rebuild-1's (md5 f3fcbe22) and
+release 1.1's to run reset-check-3's (md5 47a9c4c2), both signed off again (SIGNOFF PASS, 29 and 31 passed) with their
+views equal to the committed ones, and `make checks` passed on both. The grade came out equal to run grade-1's layout
+(DEF md5 dcb47783), signed off again (SIGNOFF PASS, 30 passed, setup +17.4 ps, hold +5.1 ps) and passed `make
+grade-checks`. `signoff run signoff/ulladulla_1000.toml --release` then passed with nothing open on that build (31
+passed, record 17 of 17). An earlier release check (run release-5) had needed three invocations, since two faults of
+the side-by-side order showed in it and were fixed (6ec89a3 and 3be19ab).
 
 Open in release 2.0, and stated in the documents:
 
-- The release check did not run as one uninterrupted command. Two faults of the side-by-side order in `make
-  signoff` showed in it: the grade's views and route built the same stages twice at once (fixed at 6ec89a3), and
-  release 1.1's ECO route (24 GB) beside the grade's route (26 GB) made the kernel kill the grade's (fixed at 3be19ab
-  with a lock around every whole-layout route and ECO). The clone was brought to each fix and the build went on from
-  the databases already built, the grade by `make grade-signoff SIGNOFF_FLAGS=--record`. `make signoff` at 3be19ab
-  has not run end to end as one invocation (about five and a half hours here). `signoff run
-  signoff/ulladulla_1000.toml --release` passed with nothing open on the grade's build in that clone (31 passed,
-  record 17 of 17; run release-5), as it had on run grade-1's layout (run release-grade-1).
 - The ECO's detailed router ended with 182 markers by its own count, beside the clock trunks' double-spacing rule
   under the clock gates, and two reruns (the rules taken off after or before the route) did not clear its count. Sign-off's
   routing check, which holds non-default-rule nets to the LEF's spacing, found none, and the layout is the first ECO's
@@ -285,9 +280,11 @@ builds release 1.0 and the grade side by side in three steps: release 1.0 to its
 placement; release 1.0's route and ECO beside the grade's spare cells, chains and tree; then release 1.0's and 1.1's
 views, sign-off and checks in turn beside the grade's route, ECO, views and sign-off. A detailed route or ECO of a
 whole layout takes 24 to 27 GB, so each takes one lock (`HEAVY` in the Makefile, by flock) and two never run at once,
-whatever else runs on the machine. In run release-5 (a fresh clone, three invocations, runs/release-5.rst) release
-1.0 reached its GDS in 2 h 12 min (the grade to its clock tree beside it), and the grade's route, ECO and GDS took 2 h 12 min with nothing beside them but a
-CI run. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one command in a fresh
+whatever else runs on the machine. In run release-6 (a fresh clone, one command, runs/release-6.rst) `make signoff`
+took 6 h 5 min on the 15-core machine, with four niced DRC draws beside its first two steps: release 1.0 reached its
+GDS in 2 h 38 min, and in step 3 release 1.1's ECO route waited 38 minutes and the grade's ECO 23 minutes on the lock.
+In run release-5 (three invocations) release 1.0 reached its GDS in 2 h 12 min, and the grade's route, ECO and GDS
+took 2 h 12 min with nothing beside them but a CI run. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one command in a fresh
 clone on the 15-core machine (run release-4), with
 other runs beside it for its first half hour: 2 h 15 min to release 1.0's GDS and views, 22 minutes for its sign-off
 and checks, 32 for the ECO and its views and 23 for the ECO's sign-off, checks and bad cases. It needs about 27 GB of
