@@ -6,11 +6,9 @@ set_clock_uncertainty -setup 32 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # SCAN CONTROL
-# Shift is held on only where this mode is timed on its own (signoff sets
-# SIGNOFF_MODE). The flow leaves scan_enable free, so that shift paths get hold repair.
-if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 1 [get_ports scan_enable]
-}
+# scan_enable stays free here, so that its fall one shift cycle before the
+# capture edge is timed to every SE pin, clock gate and bank enable. The
+# functional paths are then timed at this period too.
 
 source constraints/boundary.sdc
 source /opt/signoff/sdc.tcl

@@ -77,10 +77,10 @@ proc report_clock_tree {stage} {
 }
 
 # FLOW CONSTRAINTS
-# Signoff holds scan_enable constant in both modes, and shift gives it 5 ns.
-# Its setup at the functional period is left out of the flow, so that repair
-# does not rebuild the enable tree for paths that no mode times. Hold on the
-# scan paths stays, since scan_enable is free here.
+# Signoff holds scan_enable low in func and times it only in shift, which
+# gives it 5 ns. Its setup at the functional period is left out of the flow, so
+# that repair does not rebuild the enable tree for paths that func never times.
+# Hold on the scan paths stays, since scan_enable is free here.
 proc read_flow_constraints {} {
   read_constraints constraints/func.sdc
   set_false_path -setup -from [get_ports scan_enable]
