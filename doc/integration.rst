@@ -204,8 +204,10 @@ while ``rst_n`` is low.
   which it is sampled high again, both ready outputs are low from just after
   R and rise in the cycle after Q+6. The first transfer on either port can be
   accepted at Q+7 (Ulladulla-MAC interface, section Reset).
-* After a reset of legal length every output is 0 until new traffic. From
-  power-up the outputs mean nothing until the first reset has acted.
+* What each output shows after a reset of legal length, until the first
+  transfer on its port, is given in the Ulladulla-MAC interface, section
+  Reset. From power-up the outputs mean nothing until the first reset has
+  acted.
 * L2 requests accepted at or before R complete and are answered by R+7, while
   ``rst_n`` is still low. Results sampled by R+2 are still delivered, each
   with its check pulse one edge later, and no check pulse comes after R+3

@@ -11,8 +11,8 @@ Edges are rising edges of ``clk``. Edge 0 of a command is the edge at which
 it is accepted. Cycle n is the cycle that ends at edge n+1, so a flop loaded
 at edge n shows its value during cycle n. The function, the memory map, the
 faults and the checks are given in the Ulladulla-MAC specification. Edge
-numbers are for the planned ``SLICE_WIDTH`` of 64 (Ulladulla-MAC
-specification, section SLICE_WIDTH).
+numbers are for the block as built, with a 64-bit array slice
+(Ulladulla-MAC specification, section SLICE_WIDTH).
 
 Ports
 =====
@@ -369,13 +369,17 @@ The bank accesses run on a 4-cycle frame with phases 0 to 3. Its use by
 instructions and L2 is given in the Ulladulla-MAC specification, section
 Pipeline.
 
-* While a launched instruction still has its bank write ahead, or an L2
-  request is held, the frame runs on and commands are accepted only at
-  phase-0 edges, and ``issue_ready`` is low in the cycles before the other
-  edges.
-* When neither holds at the edge before, the frame restarts, and the next
+* While the frame steps, commands are accepted only at phase-0 edges. It
+  steps from the edge after a command's acceptance up to the command's edge
+  4h+11, configuration packets and faulted MACs included, and from the edge
+  after an L2 request's acceptance up to the edge after its access (h as in
+  the Ulladulla-MAC specification, section Bank enables). ``issue_ready`` is
+  high in the cycle before each phase-0 edge unless an instruction waits in
+  the issue register, and low in the cycles before the other edges.
+* When the frame did not step at the edge before, it restarts, and the next
   accepted command's edge 0 is phase 0. A lone instruction therefore pays no
-  alignment wait.
+  alignment wait. After a lone L2 access at edge A, a command is accepted at
+  A+3 at the earliest.
 * A stream of MACs keeps the frame running and is accepted at consecutive
   phase-0 edges, dependent or not, with no bubble.
 
@@ -415,8 +419,8 @@ partition.
   returns the window on ``l2_response_data``. A write returns zero data, and
   the write is done.
 * At most one request is held. ``l2_request_ready`` is low while a request
-  waits for its access and can be high again from the access edge, so L2
-  gets one access every 4 cycles.
+  waits for its access and is high again from the access edge, so L2 gets
+  one access every 4 cycles.
 
 Reset
 -----
@@ -430,7 +434,9 @@ after a reset of legal length.
   Transfers accepted at edge R itself are the last.
 * Both ready outputs rise in the cycle after edge Q+6. The first transfer on
   either port can be accepted at edge Q+7 and then behaves normally.
-* After a reset of legal length every output is 0 until new traffic.
+* After a reset of legal length every output but the two readies and
+  ``scan_out`` is 0 until the first transfer on its own port (the issue port
+  for ``result_*`` and ``check_*``, the L2 port for ``l2_response_*``).
 * From a random power-up state the outputs mean nothing until the first
   reset has acted.
 
@@ -449,6 +455,8 @@ L2 and an instruction on one address
   its response is sampled.
 * An L2 read accepted after the edge at which an instruction's result is
   sampled sees that instruction's writes, the fold limb included.
+* An L2 write accepted after the edge at which an instruction's result is
+  sampled is made after that instruction's writes.
 * In every other case where an L2 access and an instruction touch the same
   limb, the order is free. The L2 read may return the old or the new value,
   and the instruction may read the old or the L2-written value. Software must

@@ -149,8 +149,10 @@ and compared when the instruction completes. ``res(x)`` is ``x mod m`` for
   context.
 * Fold check. ``res(high) + res(other) + fold_old`` is compared with
   ``res(top[63:0]) + top[64] * (2^64 mod m)``, with ``2^64 mod 7 = 2`` and
-  ``2^64 mod 15 = 1`` and with ``res(other)`` the stored residue. The fold
-  bit is stored in two copies, which are compared on every use.
+  ``2^64 mod 15 = 1``, with ``res(high)`` computed from the high part and
+  ``res(other)`` the stored residue. The fold bit is stored in two copies,
+  which are compared on every use. ``top`` and this check add the first
+  copy, and the second is only compared.
 
 Only MACs without fault are checked. Each check is gated by its enable, using
 the enables in force when the instruction was accepted. A failure pulses
@@ -482,39 +484,38 @@ the first acceptance to the sampling of the last result it takes
 SLICE_WIDTH
 ===========
 
-``SLICE_WIDTH`` in ``ulladulla_pkg`` is the width of the array's multiplicand
-slice. It is planned at 64 bits, and 32 is accepted if trial synthesis needs
-it. With width W each limb takes 64/W cycles, and every bound follows W.
+``SLICE_WIDTH`` in ``ulladulla_pkg`` is 64, the planned slice width, which
+the block keeps. The array, the decoder and the accumulator are written for a 64-bit
+slice, so the block is built at 64 only. No RTL module reads the parameter:
+only the package's derived constants use it, and they set the testbench's
+bounds. Setting it to 32 would build the same 64-bit array and only loosen
+those bounds.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 15 15
+   :widths: 45 35 20
 
    * - figure
-     - rule
+     - rule for slice width W
      - W = 64
-     - W = 32
    * - issue interval (cycles)
      - 256/W
      - 4
-     - 8
    * - latency bound (cycles)
      - 8 + 256/W
      - 12
-     - 16
    * - Montgomery multiply (cycles)
      - 8,192 * 64/W + 8
      - 8,200
-     - 16,392
    * - Montgomery multiply bound (cycles)
      - 8,250 * 64/W
      - 8,250
-     - 16,500
 
-The pipeline table and the edge numbers of the port timing are drawn for W =
-64. The testbench reads W from the package, so a build at either width is held
-to its own bounds. The locked goals are for 64 and change if W changes. The
-array is most of the cells, so its size moves roughly with W.
+The pipeline table and the edge numbers of the port timing are those of the
+64-bit build. A 32-bit array, which the requirements would accept, would have
+to be written as a new array and then meet the same rules at W = 32 (interval
+8, latency 16, multiply bound 16,500 cycles), with the locked goals changed to
+match. The array is most of the cells, so its size would move roughly with W.
 
 Units and sizes
 ===============
@@ -533,7 +534,7 @@ Units and sizes
      - bank channels, rotation network, write select, L2 port
      - 12,000
    * - ``booth_array``
-     - 64 x ``SLICE_WIDTH`` radix-4 Booth carry-save array, two stages
+     - 64 x 64 radix-4 Booth carry-save array, two stages
      - 22,000
    * - ``accumulator``
      - compression, limb loop, high part, fold, dependent bypass

@@ -28,8 +28,11 @@ G_PERIOD = 1000
 #     out of stage 1 have +253.7 ps at worst
 #   booth operands (multiplicand): -18.0 ps from u_bank_control.rotation_start;
 #     they feed stage 1 only
-#   L2 response data: -16.3 ps from rotation_start; these drive the l2_response
-#     outputs (+150 ps or more) and are port registers, held to 50 ps of the mean
+#   L2 request data: u_l2_data_gate clocks only l2_data_q, the 256 registers
+#     of l2_request_data, so its +15 ps relieves no failing path. The path
+#     that was meant, rotation_start to the l2_response_data registers
+#     (-16.3 ps), is on the ungated clock and was closed by repair. Aim this
+#     entry at the response registers, or drop it, if the grade is laid out again.
 #   accumulator addend: -6.2 ps from rotation_start; accumulator paths out of
 #     it have +23.3 ps
 # Reaching +40 ps takes more than the three rounds of trim buffers.

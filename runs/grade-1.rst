@@ -25,10 +25,16 @@ flow's defaults are release 1.0's, which rebuilds unchanged (below).
 * ``CTS_GATE_TARGETS``: useful skew at four clock gates, from run
   grade-timing-1's table by path class: booth stage 1 +40 ps (its inputs
   from the write tracker failed by 51.4 ps, its outputs had +253.7 ps),
-  booth operands +25, L2 response data +15 and accumulator addend +10 ps,
+  booth operands +25, L2 request data +15 and accumulator addend +10 ps,
   with ``CTS_TRIM_ROUNDS = 6`` (the released three rounds reach about
   +20 ps). The tree stage reached +35.3, +15.0, +10.2 and -4.0 ps (each group
-  stops within 15 ps of its target).
+  stops within 15 ps of its target). The L2 request data gate
+  (``u_bank_control.u_l2_data_gate``) clocks only ``l2_data_q``, the 256
+  registers of ``l2_request_data``, so its +15 ps relieves no failing path.
+  The class that was meant, ``rotation_start`` to the ``l2_response_data``
+  registers (-16.3 ps), is on the ungated clock and got no skew; repair
+  closed it, and it is the grade's worst setup path at sign-off (+17.4 ps,
+  run signoff-grade-1).
 * ``SPARE_PLACES_DB``: the 484 spare cells fixed at release 1.0's places. A
   first placement, with the spares legalized on their own, put 282 of them
   elsewhere (``scripts/spare_places.tcl``, which failed on it); that run was

@@ -105,11 +105,14 @@ with their capture branch 65 ps early while every path out of booth stage 1 had 
 of placement buffers and the `issue_valid` enable failed by 16 to 18 and 15 ps. The grade's settings, each in
 `grade_1000/grade.mk` with its reason, are the period (`CLOCK_PERIOD_PS = 1000`, one make variable that feeds
 synthesis, the functional SDC and the integration tables), useful skew at four clock gates (booth stage 1 +40 ps,
-booth operands +25, L2 response data +15, accumulator addend +10, reached by trim buffers ahead of the gates) and the
-spare cells fixed at release 1.0's places. Repair at 1000 ps did the rest; no path called for an RTL change, so the
-mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detailed router of the ECO stage left 182
-markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not clear its count and
-were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
+booth operands +25, L2 request data +15, accumulator addend +10, reached by trim buffers ahead of the gates) and the
+spare cells fixed at release 1.0's places. The L2 request data gate clocks only the 256 registers of
+`l2_request_data`, so its +15 ps relieves no failing path: the path that was meant, from the rotation select to the
+`l2_response_data` registers (-16.3 ps in run grade-timing-1), is on the ungated clock; repair closed it, and it is
+release 2.0's worst setup path (+17.4 ps, run signoff-grade-1). Repair at 1000 ps did the rest; no path called for an
+RTL change, so the mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detailed router of the
+ECO stage left 182 markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not
+clear its count and were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
 
 Release 1.0 and 1.1 stay as they were. The release check of release 2.0 (run release-6, runs/release-6.rst) ran
 `make signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone at 83b5f20 with `build/` linked to an empty
