@@ -223,16 +223,12 @@ stitched by location and balanced to within one flop. The table *Scan chains*
 under `Outline and pins`_ gives each chain's length and ends, and
 ``scan_chains.txt`` gives every flop in order.
 
-* Shift runs at 100 MHz (10 ns) with ``scan_enable`` high. In mode ``shift``
-  every other port has 50% of the period counted from the block's mean clock
-  arrival.
+* Shift runs at 100 MHz (10 ns) with ``scan_enable`` high, and capture is
+  one 10 ns cycle with it low. In mode ``shift`` every port has 50% of the
+  period counted from the block's mean clock arrival. Capture is not timed at
+  speed.
 * In mode ``func`` the chip must hold ``scan_enable`` low. The models are
   written with it held so, and they have no arc on it.
-* Each mode holds ``scan_enable`` constant, so neither times it. The chip
-  should switch it within the 5 ns that mode ``shift`` gives every input. With
-  it free, the slow model of the earlier layout of run eco-1 gave it 318 ps of
-  setup and 168 ps of hold against the clk pin (run views-1). Capture is not timed at
-  speed.
 * The scan flops are SDFH cells, which have only an inverting output. Each flop
   passes its scan input on inverted, so a chain of 276 flops delivers the
   shifted bits unchanged at ``scan_out`` and a chain of 277 delivers them
@@ -243,6 +239,43 @@ under `Outline and pins`_ gives each chain's length and ends, and
   every flop and every bank. The banks' chip and write enables are held low
   while ``scan_enable`` is high, so shift neither reads nor changes their
   contents.
+
+Mode ``shift`` leaves ``scan_enable`` free, so sign-off times its fall
+before the capture edge and its rise after it to all 4,492 pins that it
+reaches: the SE pins of the 4,421 scan flops and of the 39 clock gates, and
+the chip and write enables of the 16 banks. The table gives the worst slack
+of each released layout. At the bank enables the worst hold path starts at
+the bank channel's enable register instead, so the hold figures are over
+the other 4,460 pins; those 32 pins pass with that register's path, which
+is worse than the one from ``scan_enable``.
+
+.. list-table:: Slack on ``scan_enable`` in mode ``shift``
+   :header-rows: 1
+
+   * - release
+     - setup at SS
+     - hold at SS
+     - hold at FF
+     - bank enables, hold at FF from their registers
+     - run
+   * - 1.0
+     - +4,296.2 ps
+     - +68.0 ps
+     - +21.5 ps
+     - +8.5 ps
+     - release-7
+   * - 1.1
+     - +4,296.2 ps
+     - +67.9 ps
+     - +21.6 ps
+     - +8.6 ps
+     - release-7
+   * - 2.0
+     - +4,164.6 ps
+     - +51.8 ps
+     - +22.8 ps
+     - +6.7 ps
+     - release-7
 
 Memories
 ========

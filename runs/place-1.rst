@@ -24,8 +24,9 @@ along the net, each with a fanout of about 20:
 Diagnosis: the SDC sets no fanout limit, so repair treated the net as one long
 wire and fixed only its slew, buffer after buffer. In the flow the scan enable
 is left free, so that shift paths get hold repair, and its path is timed at the
-functional period. Sign-off holds it at 0 in ``func`` and times it at 10 ns in
-``shift``.
+functional period. Sign-off holds it at 0 in ``func``, and mode ``shift``
+times it at 10 ns. Until run release-7 that mode held it at 1, so no mode of
+sign-off timed it.
 
 Fix: ``place.tcl`` sets a maximum fanout of 32 for repair only (not in the
 SDC). Repair then built a tree. Run place-2 on the same netlist:

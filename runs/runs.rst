@@ -477,3 +477,16 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (default draws)
      - 6,598 (grade)
+   * - release-7
+     - `scan_enable timed in mode shift on all three releases <release-7.rst>`_
+     - mode ``shift`` without its case analysis; ``make signoff
+       SIGNOFF_FLAGS=--record`` in a fresh clone at efec591: the three
+       releases' final DEFs, SIGNOFF PASS (29, 31 and 30 passed);
+       ``scan_enable`` to 4,492 pins, setup +4,296.2 ps at SS and hold
+       +21.5 ps at FF on release 1.0, setup +4,164.6 ps and hold +22.8 ps on the grade
+     - +4,296.2 (``scan_enable``, release 1.0)
+     - 0
+     - +21.5 (FF, ``scan_enable``, release 1.0)
+     - 0
+     - 0 judged markers (default draws)
+     - 6,530.6 (release 1.0)

@@ -33,6 +33,7 @@ estimates.
 | --- | --- | --- | --- | --- |
 | clock, setup at SS with OCV | 1066.6 ps, slack >= 0 | +8.1 ps | signoff-reset-check-3 | +8.0 ps |
 | hold at SS and FF | slack >= 0 | +12.3 ps at SS, +5.6 ps at FF (+6.9 ps at TT) | signoff-reset-check-3 | |
+| `scan_enable` in mode `shift` | setup at SS and hold at SS and FF, slack >= 0 | setup +4,296.2 ps at SS, hold +21.6 ps at FF (+67.9 ps at SS) | release-7 | +4,296.2 ps, +21.5 ps (+68.0 ps) |
 | port registers | within sign-off's skew window | 33.2 ps from the mean arrival (window 53.3 ps) | signoff-reset-check-3 | 33.3 ps |
 | clock-pin slew | at most 60 ps at TT | 28.8 ps | signoff-reset-check-3 | |
 | slew and capacitance | Liberty limits, every corner | none over (worst slew 319.6 ps at SS, limit 320 ps) | signoff-reset-check-3 | |
@@ -83,6 +84,7 @@ black boxes, so slack through them, power and IR drop are estimates, as in relea
 | --- | --- | --- | --- |
 | clock, setup at SS with OCV | 1000 ps, slack >= 0 | +17.4 ps | signoff-grade-1 |
 | hold at SS and FF | slack >= 0 | +16.5 ps at SS, +5.1 ps at FF (+9.6 ps at TT) | signoff-grade-1 |
+| `scan_enable` in mode `shift` | setup at SS and hold at SS and FF, slack >= 0 | setup +4,164.6 ps at SS, hold +22.8 ps at FF (+51.8 ps at SS) | release-7 |
 | port registers | within sign-off's skew window | 29.7 ps from the mean arrival (window 50 ps) | signoff-grade-1 |
 | clock-pin slew | at most 60 ps at TT | 28.5 ps | signoff-grade-1 |
 | slew and capacitance | Liberty limits, every corner | none over (worst slew 313.4 ps at SS, limit 320 ps) | signoff-grade-1 |
@@ -113,6 +115,12 @@ release 2.0's worst setup path (+17.4 ps, run signoff-grade-1). Repair at 1000 p
 RTL change, so the mutant draws and equivalence of release 1.1 stand for the grade's RTL. The detailed router of the
 ECO stage left 182 markers beside the clock trunks' double-spacing rule; two reruns that took the rules off did not
 clear its count and were dropped, so the ECO stage is release 1.0's (runs/grade-1.rst).
+
+Since run release-7 (runs/release-7.rst) mode `shift` times `scan_enable`, which no mode timed before: its paths to
+the 4,421 scan flops, the 39 clock gates and the banks' enables are checked at 10 ns at SS, TT and FF. That run rebuilt
+all three layouts with `make signoff SIGNOFF_FLAGS=--record` in a fresh clone (their final DEFs as before) and signed
+each off again: SIGNOFF PASS for release 1.0 (29 passed), release 1.1 (31) and the grade (30), with the
+figures of `scan_enable` in the tables above and in the integration notes, section Scan. No layout needed an ECO.
 
 Release 1.0 and 1.1 stay as they were. The release check of release 2.0 (run release-6, runs/release-6.rst) ran
 `make signoff SIGNOFF_FLAGS=--record` as one command in a fresh clone at 83b5f20 with `build/` linked to an empty
@@ -283,8 +291,9 @@ builds release 1.0 and the grade side by side in three steps: release 1.0 to its
 placement; release 1.0's route and ECO beside the grade's spare cells, chains and tree; then release 1.0's and 1.1's
 views, sign-off and checks in turn beside the grade's route, ECO, views and sign-off. A detailed route or ECO of a
 whole layout takes 24 to 27 GB, so each takes one lock (`HEAVY` in the Makefile, by flock) and two never run at once,
-whatever else runs on the machine. In run release-6 (a fresh clone, one command, runs/release-6.rst) `make signoff`
-took 6 h 5 min on the 15-core machine, with four niced DRC draws beside its first two steps: release 1.0 reached its
+whatever else runs on the machine. In run release-7 (a fresh clone, one command, runs/release-7.rst) `make signoff`
+took 5 h 40 min on the 15-core machine, with only a short early run and one niced timing run beside it. In run
+release-6 it took 6 h 5 min, with four niced DRC draws beside its first two steps: release 1.0 reached its
 GDS in 2 h 38 min, and in step 3 release 1.1's ECO route waited 38 minutes and the grade's ECO 23 minutes on the lock.
 In run release-5 (three invocations) release 1.0 reached its GDS in 2 h 12 min, and the grade's route, ECO and GDS
 took 2 h 12 min with nothing beside them but a CI run. Before release 2.0, with release 1.0 and 1.1 only, `make signoff` took 3 h 33 min as one command in a fresh
