@@ -137,7 +137,7 @@ early: $(CHECKED_DB)
 SIGNOFF_CORES ?= 6
 FORMAL_TASKS = cases recoding row placement levels compression extraction
 
-.PHONY: model function formal $(addprefix formal-,$(FORMAL_TASKS)) ci checks-placed
+.PHONY: model function function-faults checks-bench formal $(addprefix formal-,$(FORMAL_TASKS)) ci checks-placed
 
 model:
 	python3 -m unittest discover -s tests -p 'test_model.py'
@@ -153,8 +153,35 @@ $(addprefix formal-,$(FORMAL_TASKS)): formal-%:
 	mkdir -p build/formal
 	cd formal && sby -f --prefix ../build/formal/datapath datapath.sby $*
 
+# The directed checks bench on the RTL by itself, for the planted fault in
+# signoff/ulladulla.toml: sign-off's coverage and mutants run this bench too, but
+# a run that fails there is an error, which its faults check does not count as a
+# catch. Passes only on a last line BENCH PASS with no BENCH FAIL.
+CHECKS_TB = $(BUILD)/checks_tb/bench
+CHECKS_TB_LOG = $(BUILD)/logs/checks_bench.log
+
+$(CHECKS_TB): $(RTL_FILES) tb/ulladulla_model.sv tests/ulladulla_checks_tb.sv tests/rtl_cells.v \
+	  scripts/clock_gate_cells.v scripts/fakeram_model.v
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator --binary --timing -j $(NUM_CORES) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -I. \
+	  --top-module ulladulla_checks_tb -Mdir $(@D) -o $(@F) $^ > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }
+
+checks-bench: $(CHECKS_TB)
+	mkdir -p $(dir $(CHECKS_TB_LOG))
+	$(CHECKS_TB) +test=fold_copy > $(CHECKS_TB_LOG) 2>&1; status=$$?; cat $(CHECKS_TB_LOG); \
+	[ $$status -eq 0 ] && ! grep -q 'BENCH FAIL' $(CHECKS_TB_LOG) && \
+	[ "$$(grep -v '^- \|^SIGNOFF\|^$$' $(CHECKS_TB_LOG) | tail -1)" = "BENCH PASS" ]
+
+# Sign-off's planted faults of release 1.0's configuration, none of which needs
+# a layout. The check copies the project and build/, so CI runs it last, when
+# no other part writes there.
+function-faults:
+	signoff run signoff/ulladulla.toml --only faults -j $(SIGNOFF_CORES) --out build/signoff/function_faults
+
 # What CI runs: each part writes its own log, and the summary counts them.
-CI_PARTS = model function reset-check-function grade-function formal global ci-flow early checks-placed
+CI_PARTS = model function reset-check-function grade-function formal global ci-flow early checks-placed \
+	function-faults
 
 # The own checks that need no routed layout run on their bad cases against the
 # placed database; the rest need the final netlist (make checks).
@@ -181,6 +208,7 @@ ci-part-%:
 
 # These need the placed database, so they wait for global placement.
 ci-part-ci-flow ci-part-early ci-part-checks-placed: ci-part-global
+ci-part-function-faults: $(addprefix ci-part-,$(filter-out function-faults,$(CI_PARTS)))
 
 clean:
 	rm -rf $(BUILD)

@@ -132,7 +132,10 @@ under sign-off and the proof at the commit that the runs record names.
        ``res(top[63:0]) + top[64] * (2^64 mod m)``, and the fold bit stored
        in two copies compared on use (Ulladulla-MAC specification, Checks
        and error injection).
-     - ``+test=config`` with injection bits 3 and 4, passes
+     - ``+test=config`` with injection bits 3 and 4, passes; the checks
+       bench's ``+test=fold_copy`` with bit 4 on fold carries of 1 and 0,
+       passes, and fails with the second copy written as an OR (run
+       fold-copy-1)
    * - R2-2
      - The read-after-write hold compared only the destination window. A MAC
        reading the fold limb, or its continuation into the next slot, right

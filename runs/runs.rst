@@ -490,3 +490,13 @@ area from the stage's report; the banks add 11,236 um2.
      - 0
      - 0 judged markers (default draws)
      - 6,530.6 (release 1.0)
+   * - fold-copy-1
+     - `copy fault of the fold bit on a carry of 1 <fold-copy-1.rst>`_
+     - RTL: the checks bench's ``+test=fold_copy`` passes, and fails with the
+       second copy written as an OR, which all ten main bench runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -22,6 +22,22 @@ vars = { CLOCK_PERIOD_PS = "1066.6" }  # the period in ps, as make's default
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Directed tests of the checks at the ports, for cases that the main
+# testbench does not reach (tests/ulladulla_checks_tb.sv says which).
+[[extra_bench]]
+top = "ulladulla_checks_tb"
+files = ["tb/ulladulla_model.sv", "tests/ulladulla_checks_tb.sv"]
+plusargs = ["+test=fold_copy"]
+
+# The second copy of the fold bit written as an OR in place of the XOR must
+# fail the checks bench's test=fold_copy (the main testbench passes with it).
+# The bench is run by make checks-bench: a failing run of an extra bench is an
+# error in coverage and mutants, and this check counts only a pass turned fail.
+[[fault]]
+patch = "tests/faults/fold_copy_or.patch"
+command = "make checks-bench"
+says = "BENCH FAIL check_error 0 check_code 00, expected 1 81"
+
 # Scan flops replace plain ones after floorplan and chains are stitched after
 # global placement, so the RTL has the scan ports with outputs tied low.
 [[inserted]]

@@ -22,6 +22,13 @@ gds = "build/grade_1000/final.gds"
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64_model.sv"]
 
+# Directed tests of the checks at the ports, for cases that the main
+# testbench does not reach (tests/ulladulla_checks_tb.sv says which).
+[[extra_bench]]
+top = "ulladulla_checks_tb"
+files = ["build/grade_1000/src/tb/ulladulla_model.sv", "tests/ulladulla_checks_tb.sv"]
+plusargs = ["+test=fold_copy"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]

@@ -263,15 +263,25 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the reference model's tests, the testbench with coverage and mutants under sign-off, the lock, design and
-testbench checks of release 1.1's configuration on the patched copy of the RTL and testbench, the lock and design
+It runs the reference model's tests, the testbench and the checks bench with coverage and mutants under sign-off,
+the lock, design and testbench checks of release 1.1's configuration on the patched copy of the RTL and testbench, the lock and design
 checks of the 1000 MHz grade's configuration (and its bench and mutants, should the grade get RTL patches of its
 own), the formal proof of one
 limb's array and compression sum, the flow through global placement with the floorplan check and its bad cases, the
-bad cases of the own checks, and `signoff run --early` on the globally placed database. It needs the installed tools:
+bad cases of the own checks, `signoff run --early` on the globally placed database, and, when all of these have passed,
+sign-off's planted faults of release 1.0's configuration (`make function-faults`). It needs the installed tools:
 `signoff` (the project's sign-off command), OpenROAD and OpenROAD-flow-scripts, Yosys with read_slang, SBY with Z3,
 Verilator, Icarus Verilog and Python 3, and `patch` and `make` from Debian's packages, which `.ci/run` installs.
 The layout build also needs KLayout and `flock` (Debian's util-linux), which the machine has.
+The checks bench, `tests/ulladulla_checks_tb.sv`, holds directed tests at the ports for cases that the main testbench
+(`tb/`, the specification's) does not reach; each test checks that its operands give the case it is named for.
+Sign-off runs it in coverage and mutants, not in its bench and gate-level checks, and it does not count at a
+release; all three configurations name it, and CI runs it through release 1.0's. Its one test, `+test=fold_copy`, plants the fold bit's copy fault (injection bit 4)
+on MACs with fold whose carry out of the top is 1, and on one whose carry is 0, in all four contexts. `make
+checks-bench` runs it on the RTL by itself, for the planted fault `tests/faults/fold_copy_or.patch` (the second copy
+written as an OR in place of the XOR), which every run of the main testbench passes and this test fails (run
+fold-copy-1).
+
 On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), 23.5 minutes
 at release 1.1 beside a layout build (runs/ci-3.rst), and 25.5 minutes with the grade's part beside the grade's ECO
 and a sign-off run (runs/ci-4.rst), 17.4 minutes with the grade's part on a quiet machine (runs/ci-5.rst), and
