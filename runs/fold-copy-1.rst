@@ -49,21 +49,25 @@ cycles.
 Runs
 ====
 
-On the RTL as committed, ``make function`` (release 1.0's configuration):
+At commit ccab8ed, ``.ci/run`` in a fresh clone with an empty HOME (``env
+-i``), on the otherwise idle 15-core machine: 10 parts passed, 0 failed, in
+11 min 6 s. Its ``make function`` (release 1.0's configuration):
 
 ::
 
     PASS  lock         3 of 3 items passed, 0 s
-    PASS  design       14 of 14 items passed, 5 s
-    PASS  coverage     3 of 3 items passed, 42 s
-    PASS  bench        13 of 13 items passed, 48 s
-    PASS  mutants      2 of 2 items passed, 102 s
+    PASS  design       14 of 14 items passed, 6 s
+    PASS  bench        13 of 13 items passed, 46 s
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 106 s
 
 The default mutant draw stays at 30 of 30 and 20 of 20. The configurations of
-release 1.1 and the grade name the checks bench too; ``signoff run`` with
-``--only lock,design,bench,coverage,mutants`` on release 1.1's and
-``--only lock,design,coverage,mutants`` on the grade's patched copies passed,
-30 of 30 and 20 of 20 each.
+release 1.1 and the grade name the checks bench too. CI runs neither's
+coverage or mutants, so they were run by hand on the patched copies at the same
+files: ``signoff run signoff/ulladulla_reset_check.toml --only
+lock,design,bench,coverage,mutants`` and ``signoff run
+signoff/ulladulla_1000.toml --only lock,design,coverage,mutants`` passed, 30 of
+30 and 20 of 20 each, and the checks bench printed ``BENCH PASS`` in both.
 
 With the fault planted in a copy of the project
 (``tests/faults/fold_copy_or.patch``), ``signoff run signoff/ulladulla.toml
@@ -72,10 +76,10 @@ With the fault planted in a copy of the project
 ::
 
     PASS  lock         3 of 3 items passed, 0 s
-    ERROR coverage     1 of 2 items passed, 45 s
+    ERROR coverage     1 of 2 items passed, 47 s
             error run: run test=fold_copy of ulladulla_checks_tb does not pass: BENCH FAIL check_error 0 check_code 00, expected 1 81 (cycle 818); ...
-    PASS  bench        13 of 13 items passed, 45 s
-    ERROR mutants      0 of 1 items passed, 62 s
+    PASS  bench        13 of 13 items passed, 48 s
+    ERROR mutants      0 of 1 items passed, 76 s
             error run: with no mutant on, run test=fold_copy of ulladulla_checks_tb does not pass on the RTL as Yosys reads it: BENCH FAIL check_error 0 check_code 00, expected 1 81 (cycle 818); ...
 
 So all ten runs of the main testbench pass with the fault, and the checks
@@ -94,10 +98,11 @@ on the RTL with Verilator and passes only on a last line ``BENCH PASS``:
 ::
 
     make function-faults
-    PASS  faults       1 of 1 items passed, 13 s
+    PASS  faults       1 of 1 items passed, 22 s
       fold_copy_or: the command exited with 2 and printed 'BENCH FAIL check_error 0 check_code 00, expected 1 81'
 
-CI runs ``make function-faults`` after its other parts.
+CI runs ``make function-faults`` after its other parts; the lines above are
+from CI's run at ccab8ed, the item's text from that run's ``report.json``.
 
 Open
 ====

@@ -285,7 +285,8 @@ fold-copy-1).
 On a clean clone with an empty HOME and the machine to itself it took 12.9 minutes (runs/ci-2.rst), 23.5 minutes
 at release 1.1 beside a layout build (runs/ci-3.rst), and 25.5 minutes with the grade's part beside the grade's ECO
 and a sign-off run (runs/ci-4.rst), 17.4 minutes with the grade's part on a quiet machine (runs/ci-5.rst), and
-31.9 minutes niced beside the grade's detailed route (runs/ci-6.rst).
+31.9 minutes niced beside the grade's detailed route (runs/ci-6.rst), and 11.1 minutes on a quiet machine with
+the checks bench (runs/fold-copy-1.rst).
 
 ## Building
 
